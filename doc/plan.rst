@@ -1,0 +1,263 @@
+Daqing-PRS implementation plan
+==============================
+
+Daqing-PRS is the receive parser of one 200GbE port of a secure NIC, and the
+chip holds one instance per port. It parses the outer headers of each received
+frame, looks up the frame's MACsec or IPsec security association, and passes
+the frame to the crypto engine with its authenticate-only, decrypt and ICV
+byte ranges marked on every beat. The plaintext that the engine returns is
+parsed again for its inner L3 and L4 headers and sent to the receive
+classifier. The block also carries the neighboring DMA block's 512-bit host
+write bus from its north edge to its south edge through exactly two register
+stages.
+
+The block is implemented flat as one level, ``daqing_prs``, in ASAP7 at
+900 MHz on the approved cell list. Ports and registers are specified in the
+Daqing-PRS interface document. This plan covers the structure, the pipeline,
+the memories, clocking, the floorplan and the derivation of the main sizes
+and margins.
+
+Units
+-----
+
+=================== ========================= ==================================================
+Unit                Module                    Function
+=================== ========================= ==================================================
+Input stage         ``prs_rx_input``          registers the MAC beat, tracks frame state, counts
+                                              the length up to 8 beats, finds gaps, drops beats
+L2 front            ``prs_l2_front``          Ethernet header and up to two VLAN tags,
+                                              interface index
+Parse step          ``prs_parse_step``        one header of the walk, ``PARSE_STEPS`` instances
+Key unit            ``prs_key_unit``          67-bit SA key
+SA table            ``prs_sa_table``          CRC-8 set index, four ways of 256 entries,
+                                              67-bit compare, way select, command slot
+Range marker        ``prs_range_marker``      per-beat masks, descriptor, late fault check
+Delay buffer        ``prs_delay_buffer``      fixed delay line of 320-bit words, one per lane
+Inner lane          ``prs_inner_lane``        inner L2, L3 and L4 walk within 64 bytes
+Register interface  ``prs_axi_slave``         AXI4-Lite slave on ``clk_axi``
+Registers           ``prs_csr``               control, parse table, SA staging, counters
+Transit stages      ``prs_transit``           two 512-bit register stages on ``clk_transit``
+Wrappers            ``prs_sram_sp_256x128``,  macros, clock gates and synchronizers
+                    ``prs_sram_2p_64x64``,
+                    ``prs_clock_gate``,
+                    ``prs_sync``
+=================== ========================= ==================================================
+
+Line rate
+---------
+
+Each lane takes one 256-bit beat per cycle. The tightest case is a stream of
+back-to-back 65-byte frames, which need three beats each. Counting the 20
+bytes of preamble and inter-frame gap, 200 Gb/s carries one such frame every
+85 x 8 / 200 = 3.4 ns, so three beats must pass in 3.4 ns and the clock must
+reach 882 MHz. At 900 MHz a lane carries 3 beats in 3.333 ns, which gives
+204 Gb/s on that stream. Back-to-back 64-byte frames need two beats each and
+start every second cycle, which sets the rate at which the parse steps, the SA
+table and the marker must accept new frames.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which a frame's first beat is on the ``mac_`` ports.
+
+======================================== ======= ================
+Stage                                    Cycles  First beat, S = 5
+======================================== ======= ================
+Input register                           1       1
+L2 front                                 1       2
+Parse steps, extract then decode         2 x S   12
+Key formation                            1       13
+SA path: hash, macro address, read data,
+four-way compare, way select             5       18
+Range marker                             1       19
+Output register                          1       20
+======================================== ======= ================
+
+The outer latency is 10 + 2 x S cycles: 18, 20 or 22 at four, five or six
+steps, against the specification's limit of 23. The SA path is 5 cycles
+against 7. The spare cycles are kept for repeater stages. Every stage accepts
+a new frame every second cycle, so line rate holds at any step count.
+
+Each step holds its own 96-byte window, which it keeps for the two cycles of
+its extract and decode. The extract cycle selects 16 bytes at the header's
+offset with a two-level mux, first the beat and then the byte rotation, into
+the 128-bit extracted field register. The decode cycle checks the header,
+matches its next-protocol field against every parse table entry with the
+step's own comparators, and computes the next offset.
+
+The delay buffers carry the frame's beats past the parse and lookup. The
+outer buffer holds each beat for the lane's latency less the marker's two
+words of look-ahead and its output stage, about 17 of its 64 words. The
+marker reads two words ahead because a 32-byte ICV and the 4-byte FCS can
+start two beats before the last one. The inner lane takes a fixed 8 cycles.
+
+Window and frame length
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The walk covers the first 96 bytes (three beats). The longest required chain
+is two VLAN tags (EtherType at byte 20), IPv6 with one 8-byte extension
+header, UDP and the ESP SPI: 22 + 40 + 8 + 8 + 4 = 82 bytes. Two VLAN tags,
+IPv4 with a 60-byte header and UDP put the SPI at bytes 90 to 93, which is why
+only the SPI of an ESP header must lie in the window.
+
+The input stage counts the frame length up to 8 beats (256 bytes), enough for
+the longest requirement of 96 + 64 + 32 + 4 = 196 bytes (window, largest
+confidentiality offset, largest ICV, FCS). The exception and ``cry_hit`` are
+therefore decided before the first beat leaves. A frame that is longer is
+checked again at its end, when the marker sees its last beat two words ahead.
+
+Memories
+--------
+
+============== ==================== ===== ============================ ==========
+Memory         Macro                Count Organization                 Clock
+============== ==================== ===== ============================ ==========
+SA table       ``fakeram_256x128``  4     one way each, 256 x 128 bits ``clk_core``
+Outer buffer   ``fakeregfile_64x64`` 5    64 words of 320 bits         ``clk_core``
+Inner buffer   ``fakeregfile_64x64`` 5    64 words of 320 bits         ``clk_core``
+============== ==================== ===== ============================ ==========
+
+The SA table holds 4 x 256 = 1,024 entries. A lookup reads one word of every
+way and compares the four 67-bit keys. Commands from the register interface
+take the next cycle in which no lookup reads the macros. Lookups come at most
+every second cycle, so a command waits at most one cycle.
+
+The kit's Liberty views of both macros are typical only, so every figure
+that rests on them is an estimate and carries a 10% derate. The kit's
+simulation model of the two-port macro has the wrong ports and its model of
+the single-port macro ORs a write into the old word, so the project keeps its
+own models of both.
+
+Clocks and resets
+-----------------
+
+============== ========== ===================================================
+Clock          Period     Domain
+============== ========== ===================================================
+``clk_core``   1.111 ns   lanes, SA table, registers
+``clk_axi``    2.222 ns   AXI4-Lite slave, ``clk_core`` divided by two outside
+                          the block
+``clk_transit`` 1.000 ns  transit stages, asynchronous to both others
+============== ========== ===================================================
+
+``clk_core`` and ``clk_axi`` are timed together. The request and acknowledge
+handshake between ``prs_axi_slave`` and ``prs_csr`` has no synchronizer: every
+signal between them is an ordinary single-cycle timed path. Nothing crosses
+between ``clk_transit`` and the other clocks. The clock tree of ``clk_axi`` is
+balanced to that of ``clk_core`` at their crossing registers.
+
+Each of the two resets passes a two-flop ``prs_sync`` in its own domain and
+resets that domain synchronously. No flop has an asynchronous reset, since
+the kit's scan flops have none, and data registers have no reset.
+
+Budgets
+-------
+
+================================== ==========================================
+Path                               Budget
+================================== ==========================================
+Byte extraction                    one cycle, window register to extracted
+                                   field register
+SA macro read data to register     218 ps typical, derated 10% to 240 ps,
+                                   plus the channel wire
+``tr_in`` to stage 1, stage 2 to   1,000 - 350 - 30 = 620 ps
+``tr_out``
+``axi_`` inputs to first register  2,222 - 1,000 - 30 = 1,192 ps
+``mac_`` inputs to input register  1,111 - 450 - 30 = 631 ps
+``cry_`` outputs                   1,111 - 550 - 30 = 531 ps
+``pt_`` inputs                     1,111 - 500 - 30 = 581 ps
+``cls_`` outputs                   1,111 - 450 - 30 = 631 ps
+================================== ==========================================
+
+Every input and output is registered at the block's edge, so a port path
+holds one flop and its wire to the pin.
+
+Floorplan
+---------
+
+The die is a rectangle whose north-south side is 1.3 times its east-west side.
+It is sized for 46% utilization at the floorplan stage, counted as standard
+cells and macros over the core area. The macros take
+4 x 16.72 x 84 + 10 x 8.36 x 28 = 7,959 um2.
+
+::
+
+              north:  axi_ | tr_in clk_transit | clk_core clk_axi rst_
+          +------------+---------------------------------+------------+
+          | AXI slave  | SA0 | ch A | SA1 SA2 | ch B | SA3 | marker     |
+          | registers  |  MY |      |  R0  MY |      |  R0 | cry_ regs  |
+   mac_   | parse table+---------------------------------+            |  cry_
+   west   | input stage|      transit stage 1 band       +------------+  east
+          | L2 front   | key unit  | DB MY x3 | ch | R0 x2 | inner lane |  pt_
+          | parse steps| way select|                      | DB MY ch R0|  east
+          | counters   |      transit stage 2 band       |            |
+          +------------+---------------------------------+------------+
+              south:  scan_ | tr_out (under tr_in)        | cls_
+
+The outer lane runs west to east along the north half. The parse steps, the
+largest logic, fill the west third next to the ``mac_`` pins. The SA table is
+one row of four macros, flush with the north edge and centered, arranged as
+two facing pairs so that each pair's pins open onto a shared channel of at
+least 15 um. The kit's single-port macro has all its pins on its west edge, so
+way 0 and way 2 are mirrored (MY) to face their channels. The way select sits
+south of the row between the channels.
+
+Each delay buffer is a block of two facing stacks, three mirrored macros and
+two unmirrored, around a 15 um channel: 8.36 + 15 + 8.36 = 31.7 um wide and
+3 x 28 = 84 um tall. No macro is rotated by 90 degrees, since its M4 supply
+stripes must stay horizontal. The outer block sits in the middle third under
+the stage 1 band, between the input stage that writes it and the marker that
+reads it. The inner lane and its block occupy the south-east, between the
+``pt_`` and ``cls_`` pins.
+
+The transit bus owns the middle third from edge to edge, and bit *i* of
+``tr_out`` lies directly under bit *i* of ``tr_in``. The stage 1 registers sit
+in a band just south of the SA row and the stage 2 registers in a band about
+20 um above the south edge, each held by a placement region. The macros block
+M1 to M4 only, so the bus runs over the SA row and the delay buffer on M5 and
+M7, and the lanes cross the corridor on M4 and M6. Macros lie flush with the
+core's edge or at least 15 um from any other edge, so every row beside them
+is tapped.
+
+Pins are placed in bit order along their data path. There are 2,459 signal
+pins, 1,024 of them on the transit bus.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M7 straps north-south, and M6 and M8
+straps east-west, with M9 straps as the block's supply pins. M5 straps cross
+every macro to reach its M4 supply pins. Signals use M1 to M7. For the static
+drop each 256x128 macro draws 4 mW and each 64x64 macro 2 mW, 36 mW in all.
+
+Test
+----
+
+Every flop is a scan flop in one of 12 chains of similar length. Ten chains
+hold ``clk_core`` flops, one the 1,024 transit flops and one the ``clk_axi``
+flops, so no chain mixes clocks and no lockup latch is needed. No chain ends on
+a synchronizer's first stage. Every clock gate is an ICG cell behind
+``prs_clock_gate`` with its test enable on ``scan_en``.
+
+Cell budget
+-----------
+
+============================================= ======== =======
+Unit                                          Cells    Flops
+============================================= ======== =======
+Input stage, L2 front, window                 3,000    1,300
+Parse steps, 5 at about 5,500                 27,500   5,250
+Key unit and SA table logic                   3,000    1,100
+Range marker                                  3,000    500
+Inner lane                                    4,000    1,200
+Delay buffer control, two                     1,000    300
+AXI slave, registers, parse table, counters   5,000    2,500
+Transit stages and repeaters                  1,600    1,024
+Clock tree, repair and hold buffers           6,500
+Total                                         54,600   13,174
+============================================= ======== =======
+
+The last line counts about five hold buffers on each of the 1,332 macro
+inputs, whose views hold them to 50 ps of hold at every corner, plus the
+``scan_en`` and clock fan-out. ``PARSE_STEPS`` is set within 4 to 6 so that
+the first synthesis plus that line comes nearest 50,000 placed cells.
