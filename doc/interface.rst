@@ -45,7 +45,7 @@ Outer lane (``mac_`` to ``cry_``)
 Every beat that enters on ``mac_`` leaves on ``cry_`` exactly
 ``OUTER_LATENCY`` cycles later with the same ``valid``, ``sop``, ``eop``,
 ``bytes`` and ``data``. ``OUTER_LATENCY`` is 10 + 2 x ``PARSE_STEPS``, which is
-20 at the chosen five parse steps and never more than 23. Idle cycles keep
+18 at the chosen four parse steps and never more than 23. Idle cycles keep
 their place, so ``cry_`` repeats the ``mac_`` stream, masks and descriptor
 added. A dropped beat leaves as an idle cycle. Beats are dropped while the core
 domain is in reset, for a frame whose ``sop`` was not taken, and for a ``sop``
@@ -155,7 +155,8 @@ Code Name      Cause
 
 A frame with an exception leaves with no marks and ``cry_hit`` clear. Where
 several causes apply, the one met first in the walk is reported, and a gap
-wins over every other cause.
+wins over every other cause. Within one outer header the checks run in the
+order window, short, header, fragment.
 
 Outer parse
 -----------
@@ -176,7 +177,8 @@ start at the byte after their EtherType.
 ================ ============================= ================================
 Kind             Walked bytes from its start   Next-protocol field and class
 ================ ============================= ================================
-VLAN tag         4                             EtherType at start + 4
+VLAN tag         6 (with the EtherType after   EtherType at start + 4
+                 it)
 SecTAG           8, or 16 when the SC bit is   none; the walk ends
                  set
 IPv4             IHL x 4                       protocol at start + 9
@@ -185,8 +187,8 @@ IPv6 extension   (byte 1 + 1) x 8              next header at start + 0
 IPv6 fragment    8                             none; fragment exception
 UDP              8                             destination port at start + 2
 ESP              4 (the SPI)                   none; the walk ends
-programmable tag tag length of its entry       EtherType at start + the entry's
-                                               next-protocol position
+programmable tag tag length of its entry, and  EtherType at start + the entry's
+                 its next EtherType            next-protocol position
 payload          0                             none; the walk ends
 ================ ============================= ================================
 
@@ -352,8 +354,7 @@ the SecTAG, ``sl`` the short length (low six bits of its byte 3),
 - With the E bit clear, bytes 0 to 11 and ``tag`` to ``start - 1`` are
   authenticate-only and nothing is decrypted.
 - VLAN tags between byte 11 and the SecTAG are unmarked.
-- The frame is short (exception 2) when ``start + icv`` exceeds ``fcs``, or
-  when ``start`` lies before ``end``.
+- The frame is short (exception 2) when ``start + icv`` exceeds ``fcs``.
 
 ESP
 ~~~
