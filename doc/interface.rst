@@ -181,7 +181,7 @@ VLAN tag         6 (with the EtherType after   EtherType at start + 4
                  it)
 SecTAG           8, or 16 when the SC bit is   none; the walk ends
                  set
-IPv4             IHL x 4                       protocol at start + 9
+IPv4             IHL x 4, at least 20          protocol at start + 9
 IPv6             40                            next header at start + 6
 IPv6 extension   (byte 1 + 1) x 8              next header at start + 0
 IPv6 fragment    8                             none; fragment exception

@@ -233,6 +233,28 @@ def plan_cases():
     run.send(esp_packet(600, 0x102, ip=6, extensions=1, stop=700))
     run.idle(2)
 
+    # (f) a 32-byte ICV ending on the FCS of a frame longer than 256 bytes, whose last beat holds 1, 2 or 4 bytes
+    for tail in (1, 2, 4):
+        run.send(macsec(32 * 9 + tail, sci=SCI_EXPLICIT, an=2))
+        run.idle(1)
+        run.send(macsec(32 * 10 + tail, sci=SCI_EXPLICIT, an=2, tci=0))
+        run.idle(1)
+        run.send(esp_packet(32 * 9 + tail, 0x107))
+        run.idle(1)
+    for tail in (3, 31, 32):
+        run.send(macsec(32 * 9 + tail, sci=SCI_EXPLICIT, an=2))
+        run.idle(1)
+    run.send(macsec(32 * 9 + 1, an=0))
+    run.idle(2)
+
+    # errors on later beats of the outer lane
+    run.send(esp_packet(200, 0x100), errors={3})
+    run.idle(1)
+    run.send(macsec(150), errors={4})
+    run.idle(1)
+    run.send(esp_packet(400, 0x101, stop=420), errors={12})
+    run.idle(2)
+
     # step and header faults of the outer walk
     run.send(esp_packet(120, 0x100, ihl=4))
     run.idle(1)
@@ -304,6 +326,17 @@ def plan_cases():
     run.plain(inner_frame(200, "udp"), 0, 0, 0, 0x3A1, gaps={4: 2})
     run.pt_at += 2
     run.plain(inner_frame(100), 0, 0, 1, 0x3A2, errors={1})
+    run.pt_at += 1
+    # errors on the eop beat and on a middle beat, a gap before the last beat, and a clean frame right after a gap
+    run.plain(inner_frame(100), 0, 0, 0, 0x3A3, errors={3})
+    run.plain(inner_frame(160, "udp"), 0, 0, 1, 0x3A4, errors={2})
+    run.plain(inner_frame(130), 0, 0, 1, 0x3A5, gaps={4: 1})
+    run.plain(inner_frame(96), 0, 0, 0, 0x3A6)
+    run.plain(inner_frame(100), 0, 0, 1, 0x3A7, gaps={2: 3}, errors={0})
+    run.plain(inner_frame(64), 0, 0, 1, 0x3A8)
+    run.pt_at += 1
+    run.plain(inner_frame(250), 0, 0, 0, 0x3A9, gaps={7: 1}, errors={7})
+    run.plain(inner_frame(65), 0, 0, 1, 0x3AA, errors={2})
     run.barrier()
     for n in range(8):
         run.read(m.COUNTER + 4 * n)
@@ -407,6 +440,11 @@ def registers():
     for address in read_write + table:
         run.write(address, 0x5A5A5A5A, order=(ADDRESS_FIRST, DATA_FIRST)[address >> 3 & 1])
         run.read(address, ready_delay=address >> 2 & 3)
+    # a value of its own in every register, read back once all are written
+    for n, address in enumerate(read_write + table):
+        run.write(address, (0x9E3779B9 * (n + 7)) >> 3 & 0xFFFFFFFF)
+    for address in read_write + table:
+        run.read(address)
     reset_state = m.Registers(5)
     for address in read_write + table:
         run.write(address, reset_state.read(address)[1])
@@ -422,6 +460,14 @@ def registers():
     for address in (0x0001, 0x0002, 0x0006, 0x0024, 0x0028, 0x003C, 0x0044, 0x0060, 0x007C, 0x00A0, 0x00FC,
                     0x0103, 0x0200, 0x0204, 0x1000, 0x8000, 0xFFFC):
         run.write(address, 0x12345678)
+        run.read(address)
+    # every unmapped word of the low page, each page bit alone and beside the table page, then nothing changed
+    holes = [address for address in range(0, 0x100, 4) if m.Registers.decode(address) is None]
+    pages = [(1 << b) | low for b in range(9, 16) for low in (0x0004, 0x0104)] + [0x0107, 0x0083, 0x0011]
+    for address in holes + pages:
+        run.write(address, 0xC3C3C3C3 ^ address)
+        run.read(address)
+    for address in read_write + table:
         run.read(address)
     for strobe in (0x0, 0x1, 0x7, 0x8, 0xE):
         run.write(m.DEFAULT_INTERFACE, 0x00000ABC, strobe=strobe)
@@ -477,6 +523,24 @@ def registers():
     run.barrier(drain=0)
     run.send(esp_packet(100, 0x100))
     run.barrier()
+
+    # one key in every way of a free set, where the lowest valid way wins and each way reads back alone
+    spi = next(spi for spi in range(0x1F0, 0x300)
+               if all(run.plan.sa.words[way][m.crc8(esp_key(spi))] is None for way in range(4)))
+    key = esp_key(spi)
+    for way in (3, 2, 1, 0):
+        run.sa_write(key, 0x0A00 + way, (0x8, 0x9, 0xA, 0xD)[way], 8, 16, way=way, reserved=0x10000 * way + 0x55)
+        run.barrier()
+        run.send(esp_packet(100, spi))
+        run.barrier()
+    for way in range(4):
+        run.sa_read(m.crc8(key), way)
+    for way in (0, 1, 2):
+        run.sa_write(key, 0x0A00 + way, 0x8, 8, 16, way=way, valid=0)
+        run.barrier()
+        run.send(esp_packet(100, spi))
+        run.barrier()
+        run.sa_read(m.crc8(key), 3 - way)
 
     # lookup enable and default interface
     run.sa_write(esp_key(0x200, 4, 0x5A5), 0x0200, 0xA, 8, 16)
@@ -537,7 +601,233 @@ def registers():
             run.access(Access(READ, read_address=m.COUNTER + 4 * n, read_allowed={m.OKAY}, expect=0, alternative=1))
         run.write(m.COUNTER_CLEAR, 0xFF)
         run.barrier()
+
+    # set 0 and the sets one address bit away, in every way, each read back after all are written
+    sets = [0] + [1 << b for b in range(8)]
+    for way in range(4):
+        for n, index in enumerate(sets):
+            word = m.SaEntry(0, (way << 60) | (index << 8) | n, 0x5A00 | index, n & 0xF, way, n, 0x2000000 | index).word()
+            for part in range(4):
+                run.write(m.SA_DATA + 4 * part, (word >> (32 * part)) & 0xFFFFFFFF)
+            run.write(m.SA_COMMAND, (way << 8) | index)
+    for way in range(4):
+        for index in sets:
+            run.sa_read(index, way)
+    run.barrier()
     return run
+
+
+# parse table sweeps
+
+LADDER_VID = 0x0123
+LADDER_SPI = 0x999
+NO_MATCH = 0x0001
+VLAN_TYPES = (0x8100, 0x88A8)
+SECTAG_BODY = bytes([f.TCI_E | 1, 0]) + f.word32(1)
+
+
+def program_table(run, entries):
+    """Writes the entries that differ from the table as it stands, between two quiet points."""
+    run.barrier()
+    for index, entry in enumerate(entries):
+        current = run.plan.table[index]
+        if current.match_word != entry.match_word:
+            run.write(m.PARSE_MATCH + 8 * index, entry.match_word)
+        if current.action_word != entry.action_word:
+            run.write(m.PARSE_ACTION + 8 * index, entry.action_word)
+    run.barrier()
+
+
+def spread(rng, count, taken, bits=16, distance=3, accept=lambda value: True):
+    values = []
+    while len(values) < count:
+        value = rng.getrandbits(bits)
+        if accept(value) and all(bin(value ^ other).count("1") >= distance for other in values + list(taken)):
+            values.append(value)
+    return values
+
+
+def ladder_frame(vlans, ethertype, body, length=33):
+    data = bytearray(f.DESTINATION_MAC + f.SOURCE_MAC)
+    for tpid in vlans:
+        data += f.word16(tpid) + f.word16(LADDER_VID)
+    data += f.word16(ethertype) + bytes(body)
+    return f.with_fcs(data, max(length, len(data) + 4))
+
+
+def send_open(run, data):
+    """Sends a frame unless the specification leaves its outcome open."""
+    try:
+        run.send(data)
+    except m.Ambiguous:
+        return False
+    return True
+
+
+def vlan_table(vlan_slots):
+    table = [m.ParseEntry() for _ in range(32)]
+    for slot, tpid in zip(vlan_slots, VLAN_TYPES):
+        table[slot] = m.ParseEntry(1, m.CLASS_ETHERTYPE, tpid, 0xFFFF, m.VLAN)
+    return table
+
+
+def near_misses(rng, entry, count, bits=16):
+    on = [b for b in range(bits) if entry.mask >> b & 1]
+    off = [b for b in range(bits) if not entry.mask >> b & 1]
+    fields = [entry.value ^ (1 << b) for b in rng.sample(on, min(count, len(on)))]
+    return fields + [entry.value ^ (1 << b) for b in off]
+
+
+def sectag_ladder(run, rng, vlan_slots):
+    # every entry as a SecTAG at the three L2 positions and behind up to seven VLAN tags
+    table = vlan_table(vlan_slots)
+    slots = [s for s in range(32) if s not in vlan_slots]
+    values = spread(rng, len(slots), VLAN_TYPES + (NO_MATCH,))
+    for slot, value in zip(slots, values):
+        mask = 0xFFFF
+        for _ in range(rng.choice((0, 0, 1, 2))):
+            mask &= ~(1 << rng.randrange(16))
+        table[slot] = m.ParseEntry(1, m.CLASS_ETHERTYPE, value & mask, mask, m.SECTAG)
+    program_table(run, table)
+    for depth in range(8):
+        for slot in slots:
+            entry = table[slot]
+            vlans = [rng.choice(VLAN_TYPES) for _ in range(depth)]
+            for field in [entry.value] + near_misses(rng, entry, 3):
+                send_open(run, ladder_frame(vlans, field, SECTAG_BODY))
+
+
+def ipv4_ladder(run, rng, vlan_slots, esp_slot):
+    # IPv4 announced by every entry, so that its header starts after the EtherType
+    table = vlan_table(vlan_slots)
+    table[esp_slot] = m.ParseEntry(1, m.CLASS_PROTOCOL, 50, 0xFFFF, m.ESP)
+    slots = [s for s in range(32) if s not in vlan_slots and s != esp_slot]
+    values = spread(rng, len(slots), VLAN_TYPES + (NO_MATCH,), accept=lambda v: v >> 12 != 4)
+    for slot, value in zip(slots, values):
+        table[slot] = m.ParseEntry(1, m.CLASS_ETHERTYPE, value, 0xFFFF, rng.choice((m.IPV4, m.IPV4, m.IPV6)))
+    program_table(run, table)
+    for depth in range(7):
+        for slot in slots:
+            entry = table[slot]
+            vlans = [rng.choice(VLAN_TYPES) for _ in range(depth)]
+            esp = f.esp(LADDER_SPI, 1, b"")
+            header = f.ipv4(50, esp) if entry.kind == m.IPV4 else f.ipv6(50, esp)
+            send_open(run, ladder_frame(vlans, entry.value, header))
+
+
+def tag_ladder(run, rng, vlan_slots, sectag_slot):
+    # programmable tags of every entry, probed for their next-protocol position and their length
+    table = vlan_table(vlan_slots)
+    table[sectag_slot] = m.ParseEntry(1, m.CLASS_ETHERTYPE, 0x88E5, 0xFFFF, m.SECTAG)
+    slots = [s for s in range(32) if s not in vlan_slots and s != sectag_slot]
+    values = spread(rng, len(slots), VLAN_TYPES + (NO_MATCH, 0x88E5))
+    for n, (slot, value) in enumerate(zip(slots, values)):
+        position = rng.randrange(2, 31)
+        # alternate the length bits so that each is seen set and clear
+        length = max(position + 2, 20 + (n * 37 + rng.randrange(8)) % 41)
+        table[slot] = m.ParseEntry(1, m.CLASS_ETHERTYPE, value, 0xFFFF, m.PROGRAMMABLE, length, position)
+    program_table(run, table)
+    for depth in range(7):
+        start = 12 + 4 * depth
+        for slot in slots:
+            entry = table[slot]
+            vlans = [rng.choice(VLAN_TYPES) for _ in range(depth)]
+            inner = f.filler(entry.next_position - 2, slot)
+            send_open(run, ladder_frame(vlans, entry.value, inner + f.word16(0x88E5) + SECTAG_BODY,
+                                        start + max(entry.tag_length, entry.next_position + 8) + 4))
+            # the tag as the last header, ending on the FCS start and one byte past it
+            for delta in (0, -1):
+                send_open(run, ladder_frame(vlans, entry.value, inner + f.word16(NO_MATCH),
+                                            start + entry.tag_length + 4 + delta))
+
+
+def payload_ladder(run, rng, vlan_slots):
+    table = vlan_table(vlan_slots)
+    slots = [s for s in range(32) if s not in vlan_slots]
+    values = spread(rng, len(slots), VLAN_TYPES + (NO_MATCH,))
+    for slot, value in zip(slots, values):
+        table[slot] = m.ParseEntry(1, m.CLASS_ETHERTYPE, value, 0xFFFF, rng.choice((0, 10, 11, 12, 13, 14, 15)))
+    program_table(run, table)
+    for depth in range(8):
+        for slot in slots:
+            vlans = [rng.choice(VLAN_TYPES) for _ in range(depth)]
+            send_open(run, ladder_frame(vlans, table[slot].value, f.filler(8, slot)))
+
+
+def protocol_ladder(run, rng, vlan_slots, ipv4_slot, ipv6_slot):
+    # every entry matched on an IP protocol, as ESP, as an extension header and as a fragment header
+    table = vlan_table(vlan_slots)
+    table[ipv4_slot] = m.ParseEntry(1, m.CLASS_ETHERTYPE, 0x0800, 0xFFFF, m.IPV4)
+    table[ipv6_slot] = m.ParseEntry(1, m.CLASS_ETHERTYPE, 0x86DD, 0xFFFF, m.IPV6)
+    slots = [s for s in range(32) if s not in vlan_slots and s not in (ipv4_slot, ipv6_slot)]
+    values = spread(rng, len(slots), (50,), bits=8, distance=2)
+    for n, (slot, value) in enumerate(zip(slots, values)):
+        kind = (m.ESP, m.ESP, m.IPV6_EXTENSION, m.IPV6_FRAGMENT)[n % 4]
+        table[slot] = m.ParseEntry(1, m.CLASS_PROTOCOL, value, 0xFFFF, kind)
+    program_table(run, table)
+    esp = f.esp(LADDER_SPI, 1, f.filler(8))
+    for depth in range(7):
+        vlans_of = lambda: [rng.choice(VLAN_TYPES) for _ in range(depth)]
+        for slot in slots:
+            entry = table[slot]
+            if entry.kind == m.ESP:
+                for field in [entry.value] + near_misses(rng, entry, 2, bits=8):
+                    send_open(run, ladder_frame(vlans_of(), 0x0800, f.ipv4(field, esp)))
+            else:
+                # behind IPv4 an extension kind is payload, behind IPv6 it is walked
+                send_open(run, ladder_frame(vlans_of(), 0x0800, f.ipv4(entry.value, f.extension(50, esp))))
+                ladder_esp = next(s for s in slots if table[s].kind == m.ESP)
+                send_open(run, ladder_frame(vlans_of(), 0x86DD,
+                                            f.ipv6(entry.value, f.extension(table[ladder_esp].value, esp))))
+
+
+def byte_limit_sweep(run):
+    # an EtherType in the last two walked bytes of a frame that ends in beat 1 or 2, for every byte place
+    table = m.reset_parse_table()
+    positions = list(range(2, 21))
+    for n, position in enumerate(positions):
+        table[12 + n] = m.ParseEntry(1, m.CLASS_ETHERTYPE, 0x9200 + position, 0xFFFF, m.PROGRAMMABLE,
+                                     position + 2, position)
+    last = 0x93C7
+    table[31] = m.ParseEntry(1, m.CLASS_ETHERTYPE, last, 0xFFFF, m.PROGRAMMABLE, 4, 2)
+    program_table(run, table)
+    for target in range(27, 91):
+        for vlans in (2, 1, 0):
+            rest = target - 12 - 4 * vlans
+            chain = []
+            while rest > 20:
+                step = min(20, rest - 2)
+                chain.append(step)
+                rest -= step
+            chain.append(rest)
+            if rest >= 2 and len(chain) <= 4:
+                break
+        body = bytearray()
+        for position in chain:
+            body += f.word16(0x9200 + position) + f.filler(position - 2, position)
+        # the last tag chains to itself, so a walk that reaches it never ends as payload
+        data = ladder_frame(VLAN_TYPES[:vlans], 0x9200 + chain[0], body[2:] + f.word16(last) * 40)
+        for length in (target + 6, (target + 6 + 31) // 32 * 32):
+            send_open(run, f.with_fcs(data[:length - 4], length))
+
+
+def table_sweeps(run):
+    rng = run.random
+    sectag_ladder(run, rng, (30, 31))
+    sectag_ladder(run, rng, (0, 1))
+    ipv4_ladder(run, rng, (15, 16), 31)
+    ipv4_ladder(run, rng, (29, 30), 0)
+    tag_ladder(run, rng, (30, 31), 29)
+    tag_ladder(run, rng, (1, 2), 0)
+    payload_ladder(run, rng, (14, 15))
+    protocol_ladder(run, rng, (30, 31), 28, 29)
+    protocol_ladder(run, rng, (2, 3), 0, 1)
+    byte_limit_sweep(run)
+    program_table(run, m.reset_parse_table())
+    for index in range(32):
+        run.read(m.PARSE_MATCH + 8 * index)
+        run.read(m.PARSE_ACTION + 8 * index)
+
 
 
 def parse_table():
@@ -586,6 +876,22 @@ def parse_table():
     run.send(esp_packet(200, 0x105, vlans=[(0x8100, 0x123), (0x8100, 1), (0x8100, 2)], udp=True))
     run.barrier()
 
+    # an ipv4 header that starts at byte 96, behind two long tags, lies outside the window
+    run.write(m.PARSE_MATCH + 8 * 12, 0xFFFF0000 | 0x88B5)
+    run.write(m.PARSE_ACTION + 8 * 12, 1 | (m.PROGRAMMABLE << 4) | (40 << 8) | (38 << 16))
+    run.write(m.PARSE_MATCH + 8 * 14, 0xFFFF0000 | 0x88B6)
+    run.write(m.PARSE_ACTION + 8 * 14, 1 | (m.PROGRAMMABLE << 4) | (38 << 8) | (36 << 16))
+    run.barrier()
+    vlan_pair = f.word16(0x8100) + f.word16(0x010) + f.word16(0x8100) + f.word16(0x020)
+    first_tag = f.word16(0x88B5) + bytes(36)
+    second_tag = f.word16(0x88B6) + bytes(34)
+    for tail in (ipv4_esp[12:-4], ipv4_esp[12:14] + bytes([0x40]) + ipv4_esp[15:-4]):
+        outside = ipv4_esp[:12] + vlan_pair + first_tag + second_tag + tail
+        run.send(f.with_fcs(outside, len(outside) + 4))
+        run.idle(1)
+    run.write(m.PARSE_ACTION + 8 * 14, 0)
+    run.barrier()
+
     # the lowest matching entry wins
     run.write(m.PARSE_MATCH + 8 * 1, 0xFFFF0800)
     run.barrier()
@@ -616,6 +922,8 @@ def parse_table():
     run.barrier()
     run.send(esp_packet(120, 0x100, udp=True))
     run.send(macsec(120))
+    run.barrier()
+    table_sweeps(run)
     run.barrier()
     for n in range(8):
         run.read(m.COUNTER + 4 * n)

@@ -270,7 +270,7 @@ module prs_parse_step
     case (state_in.kind)
       KIND_VLAN: window_fault = start > 7'(WINDOW_BYTES - 6);
       KIND_SECTAG: window_fault = start > (header_byte[2][5] ? 7'(WINDOW_BYTES - 16) : 7'(WINDOW_BYTES - 8));
-      KIND_IPV4: window_fault = ipv4_end > 8'(WINDOW_BYTES);
+      KIND_IPV4: window_fault = (ipv4_end > 8'(WINDOW_BYTES)) || (start > 7'(WINDOW_BYTES - 20));
       KIND_IPV6: window_fault = start > 7'(WINDOW_BYTES - 40);
       KIND_EXTENSION: window_fault = extension_end > 12'(WINDOW_BYTES);
       KIND_UDP: window_fault = start > 7'(WINDOW_BYTES - 8);
