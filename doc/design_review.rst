@@ -171,3 +171,13 @@ is the bench run's ``+test`` value.
      - medium
      - The marker reads two words ahead of its output.
      - ``directed/icv32_*``
+   * - R21
+     - At the first trial placement the frame logic behind the ``mac_``
+       pins (start acceptance, byte limit) fed the first step's extraction
+       and the FCS position in the same cycle as the 450 ps input budget,
+       and missed the slow corner by 330 ps.
+     - high
+     - Every ``mac_`` input is registered at the edge, using one of the
+       spare cycles. The outer latency becomes 11 + 2 x ``PARSE_STEPS``,
+       19 cycles at four steps.
+     - Placement run records; every bench run checks the latency

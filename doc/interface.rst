@@ -44,8 +44,8 @@ Outer lane (``mac_`` to ``cry_``)
 
 Every beat that enters on ``mac_`` leaves on ``cry_`` exactly
 ``OUTER_LATENCY`` cycles later with the same ``valid``, ``sop``, ``eop``,
-``bytes`` and ``data``. ``OUTER_LATENCY`` is 10 + 2 x ``PARSE_STEPS``, which is
-18 at the chosen four parse steps and never more than 23. Idle cycles keep
+``bytes`` and ``data``. ``OUTER_LATENCY`` is 11 + 2 x ``PARSE_STEPS``, which is
+19 at the chosen four parse steps and never more than 23. Idle cycles keep
 their place, so ``cry_`` repeats the ``mac_`` stream, masks and descriptor
 added. A dropped beat leaves as an idle cycle. Beats are dropped while the core
 domain is in reset, for a frame whose ``sop`` was not taken, and for a ``sop``

@@ -61,21 +61,24 @@ Pipeline
 Cycle 0 is the cycle in which a frame's first beat is on the ``mac_`` ports.
 
 ======================================== ======= ================
-Stage                                    Cycles  First beat, S = 5
+Stage                                    Cycles  First beat, S = 4
 ======================================== ======= ================
-Input register                           1       1
-L2 front                                 1       2
-Parse steps, extract then decode         2 x S   12
-Key formation                            1       13
+Port register                            1       1
+Input register                           1       2
+L2 front                                 1       3
+Parse steps, extract then decode         2 x S   11
+Key formation                            1       12
 SA path: hash, macro address, read data,
-four-way compare, way select             5       18
-Range marker                             1       19
-Output register                          1       20
+four-way compare, way select             5       17
+Range marker                             1       18
+Output register                          1       19
 ======================================== ======= ================
 
-The outer latency is 10 + 2 x S cycles: 18, 20 or 22 at four, five or six
-steps, against the specification's limit of 23. The SA path is 5 cycles
-against 7. The spare cycles are kept for repeater stages. Every stage accepts
+``PARSE_STEPS`` (S) is 4. The outer latency is 11 + 2 x S cycles: 19, 21 or
+23 at four, five or six steps, against the specification's limit of 23. The SA
+path is 5 cycles against 7. The port register takes one of the spare cycles:
+it registers every ``mac_`` input at the block's edge, since the first trial
+placement showed the frame logic behind the pins 330 ps over the cycle. Every stage accepts
 a new frame every second cycle, so line rate holds at any step count.
 
 Each step holds its own 96-byte window, which it keeps for the two cycles of
@@ -86,10 +89,12 @@ matches its next-protocol field against every parse table entry with the
 step's own comparators, and computes the next offset.
 
 The delay buffers carry the frame's beats past the parse and lookup. The
-outer buffer holds each beat for the lane's latency less the marker's two
-words of look-ahead and its output stage, about 17 of its 64 words. The
-marker reads two words ahead because a 32-byte ICV and the 4-byte FCS can
-start two beats before the last one. The inner lane takes a fixed 8 cycles.
+outer buffer holds each beat for the lane's latency less the marker's
+look-ahead and output stages, 15 of its 64 words at four steps. The
+marker must know where a frame ends two beats before its last beat leaves,
+because a 32-byte ICV and the 4-byte FCS can start two beats before the last
+one. The input stage writes each last beat's FCS position into the buffer
+word, and the marker reads it from a short look-ahead line beside the data. The inner lane takes a fixed 8 cycles.
 
 Window and frame length
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -81,11 +81,11 @@ module daqing_prs
   output logic [11:0]  scan_out
 );
 
-  localparam int OUTER_LATENCY = 10 + 2 * PARSE_STEPS;
+  localparam int OUTER_LATENCY = 11 + 2 * PARSE_STEPS;
   localparam int INNER_LATENCY = 8;
 
   // beats pass the input register, the buffer, the marker register and the output register
-  localparam int OUTER_BUFFER_DELAY = OUTER_LATENCY - 3;
+  localparam int OUTER_BUFFER_DELAY = OUTER_LATENCY - 4;
 
   // the inner lane has an input register and an output register around its buffer
   localparam int INNER_BUFFER_DELAY = INNER_LATENCY - 2;

@@ -28,6 +28,14 @@ module prs_rx_input
   localparam int TRACK_SLOTS = 8;
   localparam int DELAY_SLOTS = SUMMARY_SLOTS - TRACK_SLOTS;
 
+  logic                   port_reset;
+  logic                   port_valid;
+  logic                   port_sop;
+  logic                   port_eop;
+  logic [5:0]             port_bytes;
+  logic                   port_err;
+  logic [255:0]           port_data;
+
   logic                   in_frame;
   logic                   frame_gap;
   logic [INDEX_WIDTH-1:0] next_index;
@@ -57,33 +65,50 @@ module prs_rx_input
   logic [10:0]            summary [DELAY_SLOTS];
   logic [8:0]             track_fcs;
 
+  // port register
+  // Every mac_ input is registered at the edge, and the reset with it, so the frame logic below sees the port
+  // exactly as before, one cycle later.
+  always_ff @(posedge clk) begin
+    port_reset <= reset;
+    if (reset) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= mac_valid;
+    end
+    port_sop <= mac_sop;
+    port_eop <= mac_eop;
+    port_bytes <= mac_bytes;
+    port_err <= mac_err;
+    port_data <= mac_data;
+  end
+
   // beat acceptance
-  assign take_sop = mac_valid && mac_sop && !reset && !in_sop;
-  assign drop_sop = mac_valid && mac_sop && !reset && in_sop;
-  assign take_beat = mac_valid && !mac_sop && in_frame && !reset;
+  assign take_sop = port_valid && port_sop && !port_reset && !in_sop;
+  assign drop_sop = port_valid && port_sop && !port_reset && in_sop;
+  assign take_beat = port_valid && !port_sop && in_frame && !port_reset;
   assign taken = take_sop || take_beat;
-  assign idle_in_frame = !mac_valid && in_frame && !reset;
+  assign idle_in_frame = !port_valid && in_frame && !port_reset;
 
   always_comb begin
     for (int k = 0; k < 32; k++) begin
-      byte_limit[k] = !mac_eop || (6'(k) < mac_bytes);
+      byte_limit[k] = !port_eop || (6'(k) < port_bytes);
     end
   end
 
   // frame state
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (port_reset) begin
       in_frame <= 1'b0;
       frame_gap <= 1'b0;
       next_index <= '0;
     end else if (take_sop) begin
-      in_frame <= !mac_eop;
+      in_frame <= !port_eop;
       frame_gap <= 1'b0;
       next_index <= INDEX_WIDTH'(1);
     end else if (drop_sop) begin
       in_frame <= 1'b0;
     end else if (take_beat) begin
-      in_frame <= !mac_eop;
+      in_frame <= !port_eop;
       if (next_index != '1) begin
         next_index <= next_index + INDEX_WIDTH'(1);
       end
@@ -94,7 +119,7 @@ module prs_rx_input
 
   // input register
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (port_reset) begin
       in_valid <= 1'b0;
       in_sop <= 1'b0;
       in_eop <= 1'b0;
@@ -104,18 +129,18 @@ module prs_rx_input
     end else begin
       in_valid <= taken;
       in_sop <= take_sop;
-      in_eop <= taken && mac_eop;
-      in_err <= taken && (mac_err || (take_beat && mac_eop && frame_gap));
+      in_eop <= taken && port_eop;
+      in_err <= taken && (port_err || (take_beat && port_eop && frame_gap));
       start_event <= take_sop;
       drop_event <= drop_sop;
     end
   end
 
   always_ff @(posedge clk) begin
-    in_data <= mac_data;
-    in_bytes <= taken ? mac_bytes : 6'd0;
+    in_data <= port_data;
+    in_bytes <= taken ? port_bytes : 6'd0;
     in_index <= take_beat ? next_index : '0;
-    in_fcs <= {(take_beat ? next_index : INDEX_WIDTH'(0)), 5'd0} + {8'd0, mac_bytes} - FCS_WIDTH'(4);
+    in_fcs <= {(take_beat ? next_index : INDEX_WIDTH'(0)), 5'd0} + {8'd0, port_bytes} - FCS_WIDTH'(4);
     in_keep <= take_beat ? byte_limit : 32'd0;
   end
 
@@ -131,14 +156,14 @@ module prs_rx_input
 
   always_comb begin
     for (int k = 0; k < 32; k++) begin
-      live_window[8*k +: 8] = mac_data[8*k +: 8] & {8{live_keep[k]}};
+      live_window[8*k +: 8] = port_data[8*k +: 8] & {8{live_keep[k]}};
       window_beat[8*k +: 8] = in_data[8*k +: 8] & {8{in_keep[k]}};
     end
   end
 
   // length and gap over the first eight beats, one slot per cycle since the sop
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (port_reset) begin
       for (int s = 0; s < TRACK_SLOTS; s++) begin
         track_open[s] <= 1'b0;
         track_gap[s] <= 1'b0;
@@ -147,11 +172,11 @@ module prs_rx_input
         track_bytes[s] <= 6'd0;
       end
     end else begin
-      track_open[0] <= take_sop && !mac_eop;
+      track_open[0] <= take_sop && !port_eop;
       track_gap[0] <= 1'b0;
-      track_known[0] <= take_sop && mac_eop;
+      track_known[0] <= take_sop && port_eop;
       track_beats[0] <= 4'd1;
-      track_bytes[0] <= mac_bytes;
+      track_bytes[0] <= port_bytes;
       for (int s = 1; s < TRACK_SLOTS; s++) begin
         if (take_sop || drop_sop) begin
           track_open[s] <= 1'b0;
@@ -160,14 +185,14 @@ module prs_rx_input
           track_beats[s] <= track_beats[s-1];
           track_bytes[s] <= track_bytes[s-1];
         end else if (track_open[s-1] && take_beat) begin
-          track_open[s] <= !mac_eop;
+          track_open[s] <= !port_eop;
           track_gap[s] <= track_gap[s-1];
-          track_known[s] <= mac_eop;
+          track_known[s] <= port_eop;
           track_beats[s] <= track_beats[s-1] + 4'd1;
-          track_bytes[s] <= mac_bytes;
+          track_bytes[s] <= port_bytes;
         end else begin
           track_open[s] <= track_open[s-1];
-          track_gap[s] <= track_gap[s-1] || (track_open[s-1] && !mac_valid);
+          track_gap[s] <= track_gap[s-1] || (track_open[s-1] && !port_valid);
           track_known[s] <= track_known[s-1];
           track_beats[s] <= track_beats[s-1];
           track_bytes[s] <= track_bytes[s-1];
