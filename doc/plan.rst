@@ -84,9 +84,13 @@ a new frame every second cycle, so line rate holds at any step count.
 Each step holds its own 96-byte window, which it keeps for the two cycles of
 its extract and decode. The extract cycle selects 16 bytes at the header's
 offset with a two-level mux, first the beat and then the byte rotation, into
-the 128-bit extracted field register. The decode cycle checks the header,
-matches its next-protocol field against every parse table entry with the
-step's own comparators, and computes the next offset.
+the 128-bit extracted field register. In the same cycle the step cuts the
+16-bit next-protocol field with a small rotator of its own and registers the
+header kind as a one-hot code, its field class and the next EtherType
+position, since the walk state holds still for both cycles. The decode cycle
+then starts from local registers: it checks the header, matches the field
+against every parse table entry with the step's own comparators through a
+balanced priority tree, and computes the next offset.
 
 The delay buffers carry the frame's beats past the parse and lookup. The
 outer buffer holds each beat for the lane's latency less the marker's

@@ -14,10 +14,12 @@ module prs_table_match
 );
 
   localparam int RESULT_WIDTH = 19;
+  localparam int LEVELS = $clog2(TABLE_ENTRIES);
 
   logic [2:0]               class_select;
   logic [TABLE_ENTRIES-1:0] matched;
-  logic [TABLE_ENTRIES-1:0] selected;
+  logic [TABLE_ENTRIES-1:0] level_hit [LEVELS+1];
+  logic [RESULT_WIDTH-1:0]  level_result [LEVELS+1][TABLE_ENTRIES];
   logic [RESULT_WIDTH-1:0]  result;
 
   always_comb begin
@@ -41,21 +43,30 @@ module prs_table_match
     end
   end
 
-  // lowest matching entry
+  // Take the lowest matching entry through a balanced tree of pairs, so that the select waits on five
+  // mux levels and not on a chain through every lower entry.
   always_comb begin
+    for (int l = 0; l <= LEVELS; l++) begin
+      level_hit[l] = '0;
+      for (int n = 0; n < TABLE_ENTRIES; n++) begin
+        level_result[l][n] = '0;
+      end
+    end
     for (int e = 0; e < TABLE_ENTRIES; e++) begin
-      selected[e] = matched[e] && ((matched & ((TABLE_ENTRIES'(1) << e) - TABLE_ENTRIES'(1))) == '0);
+      level_hit[0][e] = matched[e];
+      level_result[0][e] = match_table[e*PREPARED_WIDTH +: RESULT_WIDTH];
+    end
+    for (int l = 1; l <= LEVELS; l++) begin
+      for (int n = 0; n < (TABLE_ENTRIES >> l); n++) begin
+        level_hit[l][n] = level_hit[l-1][2*n] || level_hit[l-1][2*n+1];
+        level_result[l][n] = level_hit[l-1][2*n] ? level_result[l-1][2*n] : level_result[l-1][2*n+1];
+      end
     end
   end
 
-  always_comb begin
-    result = '0;
-    for (int e = 0; e < TABLE_ENTRIES; e++) begin
-      result = result | ({RESULT_WIDTH{selected[e]}} & match_table[e*PREPARED_WIDTH +: RESULT_WIDTH]);
-    end
-  end
-
-  assign hit = |matched;
+  // no match gives an all-zero result
+  assign hit = level_hit[LEVELS][0];
+  assign result = level_result[LEVELS][0] & {RESULT_WIDTH{hit}};
   assign {kind, tag_length, tag_position, tag_kind, payload_kind, extension_kind} = result;
 
 endmodule
