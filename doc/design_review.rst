@@ -8,8 +8,8 @@ case or run that covers it. Findings R14 onward were found later, from a
 second reading of the plan and during the design, and were put through the
 same table.
 
-Bench cases are named as the bench prints them: ``run/case``, where ``run``
-is the bench run's ``+test`` value.
+Bench runs are named by their ``+test`` value. The cases of each finding are
+grouped under its name in the run's scenario in the reference model.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ is the bench run's ``+test`` value.
      - Frames carry the FCS, which is never marked. The protected payload
        ends before the FCS for MACsec with a short length of zero, and at
        the IP length for ESP, which excludes Ethernet padding.
-     - ``directed/r1_*``: MACsec and ESP with and without padding
+     - ``review`` run, R1 frames: MACsec and ESP with and without padding
    * - R2
      - ESP over IPv4 at byte 34 with an 8-byte IV and AES-GCM had bytes 34
        to 49 marked authenticate-only, although RFC 4106 takes only the SPI
@@ -36,8 +36,8 @@ is the bench run's ``+test`` value.
      - high
      - The IV is authenticate-only only for suites whose ICV covers it, as
        the cipher suite code states.
-     - ``directed/r2_*``: AEAD and IV-authenticating suites over IPv4, IPv6
-       with an extension header, and UDP
+     - ``review`` run, R2 frames: AEAD, IV-authenticating and GMAC suites
+       over IPv4, IPv6 with an extension header, and UDP
    * - R3
      - An 86-byte IPv4 TCP ACK on a channel with confidentiality offset 50
        had its authenticate-only end at 78, past the ICV start at 70, and
@@ -45,13 +45,15 @@ is the bench run's ``+test`` value.
      - medium
      - The authenticate-only end is clamped to the ICV start and the
        decrypt range left empty.
-     - ``directed/r3_*``: offsets 0, 30 and 50, user data shorter and longer
+     - ``review`` run, R3 frames: offsets 0, 30 and 50, user data shorter
+       and longer
    * - R4
      - A 1,514-byte first fragment of an ESP datagram walked to ESP and was
        marked with an ICV on ciphertext.
      - medium
      - The walk ends at any IPv4 or IPv6 fragment with the fragment code.
-     - ``directed/r4_*``: first, middle and last fragments over IPv4 and IPv6
+     - ``review`` run, R4 frames: first, middle and last fragments over IPv4
+       and IPv6
    * - R5
      - Back-to-back 65-byte frames give 156 Gb/s counting frame bits only,
        and the two-cycle frame rate was untested.
@@ -59,7 +61,7 @@ is the bench run's ``+test`` value.
      - The figure counts each frame's length plus 20 bytes. A second run
        of back-to-back 64-byte frames with SA writes checks a frame every
        two cycles.
-     - ``workload`` run (``FIGURE line_rate_gbps``) and ``minimum`` run
+     - ``workload`` run (``FIGURE line_rate_gbps``) and ``sustained`` run
    * - R6
      - A 100-byte ESP frame whose IV ends at byte 93 and whose 16-byte ICV
        needs 110 bytes went out as a hit, since its length was known only
@@ -67,7 +69,7 @@ is the bench run's ``+test`` value.
      - high
      - The input stage counts the length up to 8 beats and sends it with
        the parse state.
-     - ``directed/r6_*``: frames of 97 to 200 bytes around each minimum
+     - ``review`` run, R6 frames: 97 to 200 bytes around each minimum
    * - R7
      - Same as R5, found independently.
      - medium
@@ -96,7 +98,8 @@ is the bench run's ``+test`` value.
        rejected.
      - medium
      - For ESP only the SPI must lie within the window.
-     - ``directed/r10_*``: SPI at 90 (hit) and at 94 (window exception)
+     - ``review`` run, R10 frames: SPI at 90 (hit) and at 94 (window
+       exception)
    * - R11
      - Five stacked 64x64 macros are 140 um tall, with 121 um left under the
        SA row.
@@ -126,7 +129,7 @@ is the bench run's ``+test`` value.
      - high
      - The ICV starts at SecTAG end plus SL when SL is not zero, and the
        protected payload ends after it.
-     - ``directed/sl_*``
+     - ``plan`` run, case (a)
    * - R15
      - A VLAN tag between the source address and the SecTAG was marked
        authenticate-only, but IEEE 802.1AE covers only the addresses, the
@@ -134,13 +137,13 @@ is the bench run's ``+test`` value.
      - high
      - Bytes 0 to 11 and the SecTAG onward are marked. Tags before the
        SecTAG are unmarked.
-     - ``directed/vlan_*``
+     - ``plan`` run, case (b)
    * - R16
      - An integrity-only MACsec frame (E clear, offset 0) had its user data
        in neither range.
      - high
      - With E clear the authenticate-only range runs to the ICV start.
-     - ``directed/integrity_*``
+     - ``plan`` run, case (c)
    * - R17
      - An idle cycle inside a frame shifts its beats against the fixed
        parse schedule, so the SCI is read wrong.
@@ -148,7 +151,7 @@ is the bench run's ``+test`` value.
      - ``valid`` stays high from ``sop`` to ``eop``, as one beat per cycle
        requires. A gap within the first 8 beats (2 on the inner lane) gives
        the gap exception, and any gap sets ``err`` on the ``eop`` beat.
-     - ``directed/gap_*``
+     - ``plan`` run, case (d), inner lane gaps
    * - R18
      - An ESP frame of 400 bytes whose IPv4 length says 1,500 hit and left
        with decrypt marks and no ICV, since its length saturated at 256.
@@ -156,21 +159,21 @@ is the bench run's ``+test`` value.
      - At the last beat the marker compares the protected end with the FCS
        start, sets ``cry_err`` on the ``eop`` beat and marks nothing at or
        beyond the FCS.
-     - ``directed/truncated_*``
+     - ``plan`` run, case (e)
    * - R19
      - A later IPv4 fragment of a UDP datagram returned as plaintext had
        four payload bytes reported as ports.
      - medium
      - The inner lane walks L4 only when the fragment offset is zero, and
        reports the fragment code.
-     - ``directed/inner_fragment_*``
+     - ``plan`` run, inner lane fragments
    * - R20
      - A 32-byte ICV and the 4-byte FCS end on a last beat of one byte, so
        the ICV starts two beats before ``eop``, and a marker reading one word
        ahead could not place it.
      - medium
      - The marker reads two words ahead of its output.
-     - ``directed/icv32_*``
+     - ``plan`` run, case (f): last beats of 1, 2 and 4 bytes
    * - R21
      - At the first trial placement the frame logic behind the ``mac_``
        pins (start acceptance, byte limit) fed the first step's extraction

@@ -1,0 +1,27 @@
+CONFIG := signoff/daqing_prs.toml
+SIGNOFF_CORES ?= 8
+
+.PHONY: ci function mutants early cases check-model
+
+ci: function mutants ci-flow early check-scripts
+
+include flow/flow.mk
+-include flow/backend.mk
+
+# lock, design and bench on the RTL
+function:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/function
+
+mutants:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only mutants,coverage --out build/signoff/mutants
+
+# constraints and taps on the placed database
+early: $(FLOW_BUILD)/3_place.odb
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/3_place.odb --out build/signoff/early
+
+# the bench's vectors are generated from the reference model
+cases:
+	python3 model/make_cases.py
+
+check-model:
+	python3 model/test_prs_model.py

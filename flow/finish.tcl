@@ -1,0 +1,30 @@
+source flow/corners.tcl
+set ::clock_tree_built 1
+load_corners $backend/5_route.odb
+set block [ord::get_db_block]
+set reports $backend/reports
+
+# final database and views
+# They are written before extraction, which drops the router's patches.
+global_connect
+write_db $backend/6_final.odb
+write_def $backend/6_final.def
+write_verilog $backend/6_final.v
+
+# timing with extracted wires
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+file delete $backend/6_final.spef
+write_spef $backend/6_final.spef
+if {![file exists $backend/6_final.spef] || [file size $backend/6_final.spef] == 0} {
+    error "extraction gave no parasitics"
+}
+stage_report 6_final
+report_clock_skew -digits 1 > $reports/6_final_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_limits.rpt
+foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+        > $reports/6_final_setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+        > $reports/6_final_hold_$corner.rpt
+}
+report_design_area

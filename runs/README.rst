@@ -1,0 +1,22 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is
+setup at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty. Placement
+runs have ideal clocks, so their hold figure is not a sign-off figure. Cell
+area counts standard cells only, before fill.
+
+============== =================== ========= ========== ======= ======== ===== ========== =================
+Run            Stage reached       WNS (ps)  TNS (ps)   Hold    Overflow DRC   Cell area  Record
+============== =================== ========= ========== ======= ======== ===== ========== =================
+synth-s5       synthesis           n/a       n/a        n/a     n/a      n/a   9,226      ``synthesis.rst``
+synth-s4       synthesis           n/a       n/a        n/a     n/a      n/a   7,638      ``synthesis.rst``
+place-1        placement           -329.6    -37,085    n/a     n/a      n/a   not kept   ``place.rst``
+place-2        placement           +36.8     0          -7.6    n/a      n/a   not kept   ``place.rst``
+place-3        placement           -43.3     -435       n/a     n/a      n/a   19,344     ``place.rst``
+route-trial    global route        -215.8    -31,518    -21.6   0        n/a   not kept   ``route_trial.rst``
+============== =================== ========= ========== ======= ======== ===== ========== =================
+
+WNS and TNS are on ``clk_core``, the only clock that misses in any run. The
+hold figure of route-trial is at FF before hold repair. place-3 is the
+database that the continuous integration flow rebuilds.
