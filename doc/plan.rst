@@ -187,7 +187,10 @@ Floorplan
 The die is a rectangle whose north-south side is 1.3 times its east-west side.
 It is sized for 46% utilization at the floorplan stage, counted as standard
 cells and macros over the core area. The macros take
-4 x 16.72 x 84 + 10 x 8.36 x 28 = 7,959 um2.
+4 x 16.72 x 84 + 10 x 8.36 x 28 = 7,959 um2, and the synthesized cells with
+their scan flops 9,370 um2. The core is therefore 168.5 by 220.3 um and the
+die 172.8 by 224.6 um, at 46.7% (run place-3). The outline is fixed at RTL
+freeze.
 
 ::
 

@@ -15,8 +15,10 @@ place-1        placement           -329.6    -37,085    n/a     n/a      n/a   n
 place-2        placement           +36.8     0          -7.6    n/a      n/a   not kept   ``place.rst``
 place-3        placement           -43.3     -435       n/a     n/a      n/a   19,344     ``place.rst``
 route-trial    global route        -215.8    -31,518    -21.6   0        n/a   not kept   ``route_trial.rst``
+cts-1          clock tree          0         0          0       n/a      n/a   n/a        ``cts.rst``
 ============== =================== ========= ========== ======= ======== ===== ========== =================
 
 WNS and TNS are on ``clk_core``, the only clock that misses in any run. The
-hold figure of route-trial is at FF before hold repair. place-3 is the
+hold figure of route-trial is at FF before hold repair; cts-1 is on place-3,
+with setup and hold read at SS and FF after repair. place-3 is the
 database that the continuous integration flow rebuilds.
