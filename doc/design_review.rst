@@ -1,12 +1,11 @@
 Daqing-PRS design review
 ========================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each finding below has its failing case, its
-severity, the fix now in the plan or the interface document, and the bench
-case or run that covers it. Findings R14 onward were found later, from a
-second reading of the plan and during the design, and were put through the
-same table.
+The plan was reviewed against the requirements before design work. Each
+finding below has its failing case, its severity, the fix now in the plan or
+the interface document, and the bench case or run that covers it. Findings R14 to R19 came from a second reading
+of the plan, R20 and R21 from the design and the first placement, and all
+went through the same table.
 
 Bench runs are named by their ``+test`` value. The cases of each finding are
 grouped under its name in the run's scenario in the reference model.
