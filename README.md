@@ -18,8 +18,9 @@ steps in the west.
 
 ## Targets and results
 
-The block is not signed off. It has been placed and its clock tree built,
-but it is not yet routed, and the whole `signoff run` has not run yet.
+The block is not signed off. It has been placed, its clock tree built and
+globally routed with no overflow, but detailed routing has not finished, and
+the whole `signoff run` has not run yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -29,7 +30,7 @@ but it is not yet routed, and the whole `signoff run` has not run yet.
 | Mutants caught, all modules | 85% of 30 | 93% (28) | `signoff --only mutants` |
 | Mutants caught, control logic | 70% of 20 | 90% (18) | `signoff --only mutants` |
 | Line and branch coverage | 90% | 99.3% and 98.0% | `signoff --only coverage` |
-| Setup at SS, `clk_core` | 0 ps after routing | -43.3 ps placed with ideal clocks, met after the clock tree with estimated wires | place-3, cts-1 |
+| Setup at SS, `clk_core` | 0 ps after routing | -43.3 ps placed with ideal clocks, met after the clock tree, -12.2 ps after global route | place-3, cts-1, route-1 |
 | Setup at SS, `clk_axi`, `clk_transit` | 0 ps after routing | met, placed | place-3 |
 | Hold at SS and FF | 0 ps | met after the clock tree, estimated wires | cts-1 |
 | Withheld cells | 0 | 0 (placed) | place-3 |
@@ -41,7 +42,7 @@ but it is not yet routed, and the whole `signoff run` has not run yet.
 
 ## What is open
 
-- Routing, GDS and the whole `signoff run` on the current RTL.
+- Detailed routing, GDS and the whole `signoff run` on the current RTL.
   The stage scripts exist (`flow/cts.tcl`, `flow/route.tcl`,
   `flow/finish.tcl`); a trial on an older placement reached global route
   (runs/route_trial.rst).
