@@ -21,7 +21,7 @@ define backend_stage
 	if [ $$status -ne 0 ]; then tail -20 $(BACKEND_BUILD)/logs/$(1).log; exit $$status; fi
 endef
 
-.PHONY: cts route final check-final-cells check-clock-slew check-utilization check-scan check-fourstate \
+.PHONY: cts route eco final check-final-cells check-clock-slew check-utilization check-scan check-fourstate \
 	check-backend-scripts signoff
 
 # the placed database, copied so that a new placement never changes a stage in progress
@@ -41,18 +41,38 @@ $(BACKEND_BUILD)/4_cts.odb: $(BACKEND_BUILD)/keys/cts
 
 cts: $(BACKEND_BUILD)/4_cts.odb
 
-# global route, repair, fill and detailed route
-$(BACKEND_BUILD)/keys/route: flow/route.tcl $(backend_library) $(BACKEND_BUILD)/4_cts.odb always
+# global route, repair and fill
+$(BACKEND_BUILD)/keys/global_route: flow/global_route.tcl $(backend_library) $(BACKEND_BUILD)/4_cts.odb always
+	$(content_key)
+
+$(BACKEND_BUILD)/5_1_grt.odb: $(BACKEND_BUILD)/keys/global_route
+	$(call backend_stage,5_1_grt,$(backend_env) $(OPENROAD) flow/global_route.tcl)
+	@grep -E "^5_global_route" $(BACKEND_BUILD)/logs/5_1_grt.log
+
+# Detailed routing runs on eight threads, the other stages on four. Its result depends on the thread count, so
+# the count is fixed here.
+$(BACKEND_BUILD)/keys/route: flow/route.tcl $(backend_library) $(BACKEND_BUILD)/5_1_grt.odb always
 	$(content_key)
 
 $(BACKEND_BUILD)/5_route.odb: $(BACKEND_BUILD)/keys/route
-	$(call backend_stage,5_route,$(backend_env) $(OPENROAD) flow/route.tcl)
-	@grep -E "^5_global_route" $(BACKEND_BUILD)/logs/5_route.log
+	$(call backend_stage,5_2_route,$(backend_env) $(OPENROAD) flow/route.tcl)
+	@grep -E "DRT-0199|markers" $(BACKEND_BUILD)/logs/5_2_route.log | tail -3
 
 route: $(BACKEND_BUILD)/5_route.odb
 
+# timing repair on the extracted routed layout, with the touched nets routed again
+$(BACKEND_BUILD)/keys/eco: flow/extract.tcl flow/eco.tcl $(backend_library) $(BACKEND_BUILD)/5_route.odb always
+	$(content_key)
+
+$(BACKEND_BUILD)/5_3_eco.odb: $(BACKEND_BUILD)/keys/eco
+	$(call backend_stage,5_3_extract,$(backend_env) $(OPENROAD) flow/extract.tcl)
+	$(call backend_stage,5_3_eco,$(backend_env) $(OPENROAD) flow/eco.tcl)
+	@grep -E "^5_3_eco|^eco " $(BACKEND_BUILD)/logs/5_3_eco.log
+
+eco: $(BACKEND_BUILD)/5_3_eco.odb
+
 # final database, views, extracted timing and GDS, then the copies that sign-off reads
-$(BACKEND_BUILD)/keys/final: flow/finish.tcl flow/stream_gds.py $(backend_library) $(BACKEND_BUILD)/5_route.odb always
+$(BACKEND_BUILD)/keys/final: flow/finish.tcl flow/stream_gds.py $(backend_library) $(BACKEND_BUILD)/5_3_eco.odb always
 	$(content_key)
 
 $(BACKEND_BUILD)/6_final.gds: $(BACKEND_BUILD)/keys/final
@@ -136,7 +156,7 @@ check-backend-scripts: $(BACKEND_BUILD)/3_place.odb $(BACKEND_BUILD)/6_final.v $
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory final || failed="$$failed final"; \
-	signoff run $(CONFIG) -j $(BACKEND_THREADS) --out $(SIGNOFF_BUILD) || failed="$$failed signoff"; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	for check in check-cells check-floorplan check-sdc check-scripts check-final-cells check-clock-slew \
 		check-utilization check-scan check-fourstate check-backend-scripts; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

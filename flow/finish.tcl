@@ -1,6 +1,6 @@
 source flow/corners.tcl
 set ::clock_tree_built 1
-load_corners $backend/5_route.odb
+load_corners $backend/5_3_eco.odb
 set block [ord::get_db_block]
 set reports $backend/reports
 
@@ -12,11 +12,16 @@ write_def $backend/6_final.def
 write_verilog $backend/6_final.v
 
 # timing with extracted wires
+# The kit has one set of extraction rules, read back into both corners.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 file delete $backend/6_final.spef
 write_spef $backend/6_final.spef
 if {![file exists $backend/6_final.spef] || [file size $backend/6_final.spef] == 0} {
     error "extraction gave no parasitics"
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $backend/6_final.spef
 }
 stage_report 6_final
 report_clock_skew -digits 1 > $reports/6_final_skew.rpt

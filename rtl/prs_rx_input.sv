@@ -57,13 +57,15 @@ module prs_rx_input
   logic [31:0]            in_keep;
   logic [255:0]           in_data;
 
-  logic                   track_open [TRACK_SLOTS];
-  logic                   track_gap [TRACK_SLOTS];
-  logic                   track_known [TRACK_SLOTS];
-  logic [3:0]             track_beats [TRACK_SLOTS];
-  logic [5:0]             track_bytes [TRACK_SLOTS];
-  logic [10:0]            summary [DELAY_SLOTS];
-  logic [8:0]             track_fcs;
+  // The slot registers are packed arrays. As unpacked arrays with a write in each slot they were inferred as
+  // memories, whose flops synthesis named apart from the RTL's registers, and the RTL equivalence could not pair them.
+  logic [TRACK_SLOTS-1:0]       track_open;
+  logic [TRACK_SLOTS-1:0]       track_gap;
+  logic [TRACK_SLOTS-1:0]       track_known;
+  logic [TRACK_SLOTS-1:0][3:0]  track_beats;
+  logic [TRACK_SLOTS-1:0][5:0]  track_bytes;
+  logic [DELAY_SLOTS-1:0][10:0] summary;
+  logic [8:0]                   track_fcs;
 
   // port register
   // Every mac_ input is registered at the edge, and the reset with it, so the frame logic below sees the port

@@ -29,11 +29,15 @@ from = ["rst_core_n", "rst_axi_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each through a two-flop synchronizer in its own domain"
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_axi_n"]
-modes = ["shift"]
-reason = "asynchronous reset pins; in shift the synchronizer flops are chain members clocked by their own domain"
+[[allow]]
+what = "constant_output"
+names = ["cry_exception[3]", "cls_exception[3]"]
+reason = "exception codes run from 0 to 6, so the top bit of the 4-bit code is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["cls_l3_offset[0]", "cls_l3_offset[5]", "cls_l4_offset[0]"]
+reason = "inner L3 offsets are 0, 14, 18 or 22 and L4 offsets are even, so these bits of the 6-bit offsets never rise"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,150 @@
+source flow/corners.tcl
+set_thread_count 8
+set ::clock_tree_built 1
+load_corners $backend/5_route.odb
+free_scan_enable
+set block [ord::get_db_block]
+set reports $backend/reports
+
+# The routed layout was extracted in a session of its own, since extraction drops the router's patches from the
+# database that this one writes.
+foreach corner {slow fast} {
+    read_spef -corner $corner $backend/5_route.spef
+}
+
+# instance and net signatures, to find what the repair touched
+proc instance_table {} {
+    set table [dict create]
+    foreach inst [$::block getInsts] {
+        dict set table [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $table
+}
+
+proc net_table {} {
+    set table [dict create]
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set table [$net getName] [lsort $pins]
+    }
+    return $table
+}
+
+# timing on the extracted layout
+stage_report 5_3_eco_before
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > $reports/5_3_eco_before_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > $reports/5_3_eco_before_hold.rpt
+
+# repair
+# Fillers leave no room for a new buffer, so they come out first and go back after legalization. Decap cells
+# stay where they are, since their M1 shapes could meet routed pins if they were placed again.
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+        incr fillers
+    }
+}
+puts "eco fillers removed: $fillers"
+set instances_before [instance_table]
+set nets_before [net_table]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 2
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $instances_before $name]
+        || [lindex [dict get $instances_before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+puts "eco instances new or resized: [llength $changed]"
+
+if {[llength $changed] > 0} {
+    # Only new and resized cells may move. The rest are locked for legalization and get their status back after.
+    set held {}
+    set changed_names [dict create]
+    foreach inst $changed {
+        dict set changed_names [$inst getName] 1
+    }
+    foreach inst [$block getInsts] {
+        if {![dict exists $changed_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Every net whose pins changed, or whose pins sit on a cell that moved, loses its wires and is routed again.
+    set moved [dict create]
+    foreach inst $changed {
+        dict set moved [$inst getName] 1
+    }
+    set rerouted 0
+    set nets_after [net_table]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        set dirty [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+        if {!$dirty} {
+            foreach iterm [$net getITerms] {
+                if {[dict exists $moved [[$iterm getInst] getName]]} {
+                    set dirty 1
+                    break
+                }
+            }
+        }
+        if {$dirty && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "eco nets rerouted: $rerouted"
+
+    global_route -end_incremental
+    detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+    set markers 0
+    if {[file exists $reports/5_3_eco_drc.rpt]} {
+        set handle [open $reports/5_3_eco_drc.rpt]
+        set markers [regexp -all -line {^violation type} [read $handle]]
+        close $handle
+    }
+    if {$markers > 0} {
+        write_db $backend/5_3_eco_unfinished.odb
+        error "eco route ends with $markers violations, listed in $reports/5_3_eco_drc.rpt"
+    }
+} else {
+    global_route -end_incremental
+}
+# fill
+set fill_masters [lsearch -all -inline -regexp [read_lines $kit/approved.txt] {^FILLER}]
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+write_db $backend/5_3_eco.odb
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+file delete $backend/5_3_eco.spef
+write_spef $backend/5_3_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $backend/5_3_eco.spef
+}
+stage_report 5_3_eco_after

@@ -1,0 +1,49 @@
+source flow/corners.tcl
+set ::clock_tree_built 1
+load_corners $backend/4_cts.odb
+free_scan_enable
+set reports $backend/reports
+file mkdir $reports
+
+# global route
+# With the platform's adjustment of a quarter on every layer, the first pass overflowed by 8,490, nearly all of
+# it horizontal, west of and over the outer delay buffer's mirrored stack and beside SA way 0. The macros block
+# M1 to M4, so a lane that crosses them east to west has only M6, while M6 and M7 carried 26% and 12% of their
+# tracks. Lower adjustments on M4 to M7 took the first pass to 1,482.
+# Without -allow_congestion a run whose global route still overflows after the congestion iterations stops
+# here, before the hours of detailed routing.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.1
+set_global_routing_layer_adjustment M6-M7 0
+global_route -congestion_iterations 100 -congestion_report_file $reports/5_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+stage_report 5_global_route
+
+# repair against global route wires
+# Setup repair under incremental global routing stopped in its first pass with an edge usage wrapped to 65535
+# (GRT-0229). The setup paths that the tree stage leaves short come from placement, so only slew and hold are
+# repaired here.
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 12 -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/5_congestion_incremental.rpt
+estimate_parasitics -global_routing
+stage_report 5_global_route_repaired
+
+# antennas
+# The kit's technology LEF states no antenna rule and the kit has no diode cell, so the check must find nothing.
+check_antennas -report_file $reports/5_antenna_global.rpt
+
+# fill
+# Fill and decap cells go in before detailed routing, so that the router sees their M1 shapes. A gap takes fill
+# of its neighbors' Vt, so every flavor on the approved list is offered (DPL-0050 with R alone).
+set fill_masters [lsearch -all -inline -regexp [read_lines $kit/approved.txt] {^(DECAP|FILLER)}]
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+write_db $backend/5_1_grt.odb
