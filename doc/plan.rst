@@ -273,3 +273,12 @@ The last line counts about five hold buffers on each of the 1,332 macro
 inputs, whose views hold them to 50 ps of hold at every corner, plus the
 ``scan_en`` and clock fan-out. ``PARSE_STEPS`` is set within 4 to 6 so that
 the first synthesis plus that line comes nearest 50,000 placed cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5df64f8, the last change that a report called
+for: the RTL equivalence check could not pair the input stage's slot
+registers with the netlist until they became packed arrays. A later change to
+``rtl/`` needs a reason from a sign-off report, a review finding or a failing
+test, and is recorded in ``runs/`` with that reason.

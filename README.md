@@ -50,7 +50,12 @@ the whole `signoff run` has not run yet.
   50,000-cell estimate (runs/synthesis.rst).
 - Two mutants of the main draw survive. No input was found that shows them
   at the ports, and neither is proved equivalent.
-- No RTL freeze has been declared.
+
+## RTL freeze
+
+The RTL is frozen at commit 5df64f8. A later change to `rtl/` needs a reason
+from a sign-off report, a review finding or a failing test, recorded in
+`runs/` (doc/plan.rst, RTL freeze).
 
 ## Documents
 
