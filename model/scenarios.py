@@ -385,9 +385,10 @@ def workload():
 
 def sustained():
     run = Run("sustained", 22)
+    # one entry in each way
     for n in range(6):
         run.sa_write(m.macsec_key(SCI_IMPLICIT, n & 3) if n < 4 else m.macsec_key(SCI_EXPLICIT + n, 0),
-                     0x4000 + n, 1 + (n & 3), 0, 16)
+                     0x4000 + n, 1 + (n & 3), 0, 16, way=n & 3)
     run.barrier()
     rng = run.random
     pending = []
@@ -399,6 +400,13 @@ def sustained():
             key = m.macsec_key(SCI_OTHER + n, n & 3)
             run.sa_write(key, 0x5000 + n, 0x2, 0, 16, at=run.mac_at)
             pending.append((n + 90, key, n))
+        if n % 128 == 40:
+            # The read command lands between two lookups of other sets, and neither may see the other's word.
+            way = 2 if n // 128 % 2 == 0 else n // 128 % 4
+            index = m.crc8(m.macsec_key(SCI_IMPLICIT, way))
+            run.write(m.SA_COMMAND, (1 << 16) | (way << 8) | index, at=run.mac_at)
+            for part in range(4):
+                run.read(m.SA_DATA + 4 * part, at=run.mac_at)
         if n % 128 == 100:
             run.control[run.mac_at].deadline = 1
             live.extend((SCI_OTHER + p[2], p[2] & 3) for p in pending if p[0] <= n)
@@ -443,6 +451,9 @@ def registers():
     # a value of its own in every register, read back once all are written
     for n, address in enumerate(read_write + table):
         run.write(address, (0x9E3779B9 * (n + 7)) >> 3 & 0xFFFFFFFF)
+    for address in read_write + table:
+        run.read(address)
+    # read back twice, since a read changes nothing
     for address in read_write + table:
         run.read(address)
     reset_state = m.Registers(5)
@@ -1012,6 +1023,15 @@ def resets():
         run.read(m.CONTROL, at=released + (released & 1))
         run.sync()
         run.barrier()
+
+    # core reset as a hit frame leaves, both lanes
+    for offset in range(12, 24):
+        start = run.now
+        frame = run.send(macsec(100))
+        run.plain(inner_frame(80, "udp"), 0, 0, 1, 0x3C0 + offset, at=start + 11)
+        released = run.reset_core(frame.entries[0] + offset, 16)
+        run.mac_at = run.pt_at = released
+        run.barrier(drain=8)
 
     # a reset in every cycle of an access
     for offset in range(0, 28):

@@ -18,6 +18,7 @@ route-trial    global route        -215.8    -31,518    -21.6   0        n/a   n
 cts-1          clock tree          0         0          0       n/a      n/a   n/a        ``cts.rst``
 route-1        global route        -12.2     -58.2      0       0        n/a   n/a        ``route.rst``
 rtl-probe      logic checks        n/a       n/a        n/a     n/a      n/a   n/a        ``rtl_equivalence.rst``
+mutants-2      bench               n/a       n/a        n/a     n/a      n/a   n/a        ``mutants.rst``
 ============== =================== ========= ========== ======= ======== ===== ========== =================
 
 WNS and TNS are on ``clk_core``, the only clock that misses in any run. The

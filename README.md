@@ -48,8 +48,10 @@ the whole `signoff run` has not run yet.
   (runs/route_trial.rst).
 - The placed instance count, about 90,000 with taps, is far above the
   50,000-cell estimate (runs/synthesis.rst).
-- Two mutants of the main draw survive. No input was found that shows them
-  at the ports, and neither is proved equivalent.
+- Four mutants of the main draw survive (two in all modules, two in control
+  logic). Three change no output that the interface document allows to be
+  seen, and one shows only on a frame below the 33-byte minimum; none is
+  proved equivalent (runs/mutants.rst).
 
 ## RTL freeze
 
