@@ -25,11 +25,13 @@ foreach inst [$block getInsts] {
 puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 
 # tree
-# LVT buffers, as the flops. The builder's own sink clustering gave registers a narrower spread of arrival
-# than clusters of 16 within 40 um (350 to 450 ps at SS against 375 to 500). Dummy loads are left out, since
-# with two corners loaded the builder stops at its dummy inverter (CTS-0118).
+# LVT buffers, as the flops. Sinks are clustered ten at a time within 30 um: the builder's default put up to 18
+# clock gates on one leaf, at 80 ps of transition at SS, and clusters of 16 within 40 um still left 36 pins over
+# 50 ps. Dummy loads are left out, since with two corners loaded the builder stops at its dummy inverter
+# (CTS-0118).
 set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_L -repair_clock_nets -dont_use_dummy_load
+clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 10 \
+    -sink_clustering_max_diameter 30 -repair_clock_nets -dont_use_dummy_load
 
 # nets below a clock port, through buffers only, that clock flops directly
 proc leaf_nets {root} {
@@ -68,8 +70,8 @@ proc net_driver_location {net} {
 }
 
 # A macro clock pin loads as much as 55 flops, so each gets a buffer of its own, a sibling of the nearest
-# register leaf buffer on that buffer's input net. It stands beside that leaf buffer, so that the parent net
-# gains no wire, and drives the way to the macro itself.
+# register leaf buffer on that buffer's input net. It stands at the macro's pin, since driving the wire to the
+# pin from beside the leaf buffer left up to 57 ps of transition at the pin at SS.
 set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set count 0
 foreach entry $macro_clocks {
@@ -103,10 +105,14 @@ foreach entry $macro_clocks {
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    lassign [$leaf_buffer getLocation] leaf_x leaf_y
-    $buffer setLocation [expr {$leaf_x + [[$leaf_buffer getMaster] getWidth]}] $leaf_y
+    set macro_box [[$iterm getInst] getBBox]
+    if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+        $buffer setLocation [expr {[$macro_box xMin] - 2 * $dbu - [$macro_buffer getWidth]}] $y
+    } else {
+        $buffer setLocation [expr {[$macro_box xMax] + 2 * $dbu}] $y
+    }
     $buffer setPlacementStatus PLACED
-    puts [format "%s/%s on %s beside %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    puts [format "%s/%s on %s below %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
         [$buffer getName] [$nearest getName] [expr {$best / double($dbu)}]]
     incr count
 }
@@ -224,6 +230,71 @@ if {$difference > 10e-12} {
         if {$gain <= 1e-12 || $step > 60} {
             error "the clk_axi delay line stops converging at $step buffers"
         }
+    }
+}
+detailed_placement
+
+# clock sink slew
+# The tree is built for 50 ps of transition at SS on routed wires, and on estimated wires it aims at 45. A
+# clock net whose worst sink is over that gets a stronger driver, one size at a time.
+set clock_slew_target 45.0
+set stronger {
+    BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+
+proc clock_tree_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach clock {clk_core clk_axi clk_transit} {
+        set pending [list [$block findNet $clock]]
+        while {[llength $pending]} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            lappend nets $net
+            foreach iterm [$net getITerms] {
+                set master [[$iterm getInst] getMaster]
+                if {![$iterm isInputSignal] || [$master isBlock] || [string match SDFH* [$master getName]]} {
+                    continue
+                }
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+for {set pass 0} {$pass < 3} {incr pass} {
+    estimate_parasitics -placement
+    set resized 0
+    set over 0
+    foreach net [clock_tree_nets] {
+        set worst 0.0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            } elseif {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$worst <= $clock_slew_target} {
+            continue
+        }
+        incr over
+        if {$driver ne "" && [dict exists $stronger [[$driver getMaster] getName]]} {
+            replace_cell [get_cells [$driver getName]] [dict get $stronger [[$driver getMaster] getName]]
+            incr resized
+        }
+    }
+    puts "clock slew pass $pass: $over nets over $clock_slew_target ps, $resized drivers made stronger"
+    if {!$resized} {
+        break
     }
 }
 detailed_placement
