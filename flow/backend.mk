@@ -49,8 +49,8 @@ $(BACKEND_BUILD)/5_1_grt.odb: $(BACKEND_BUILD)/keys/global_route
 	$(call backend_stage,5_1_grt,$(backend_env) $(OPENROAD) flow/global_route.tcl)
 	@grep -E "^5_global_route" $(BACKEND_BUILD)/logs/5_1_grt.log
 
-# Detailed routing runs on eight threads, the other stages on four. Its result depends on the thread count, so
-# the count is fixed here.
+# Detailed routing runs on twelve threads, the other stages on four. Its result depends on the thread count, so
+# the count is fixed in the script.
 $(BACKEND_BUILD)/keys/route: flow/route.tcl $(backend_library) $(BACKEND_BUILD)/5_1_grt.odb always
 	$(content_key)
 

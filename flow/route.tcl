@@ -1,5 +1,5 @@
 source flow/corners.tcl
-set_thread_count 8
+set_thread_count 12
 load_corners $backend/5_1_grt.odb
 set reports $backend/reports
 
