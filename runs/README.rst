@@ -4,7 +4,7 @@ Runs
 Each run that decided something has a record beside this table. Timing is
 setup at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty. Placement
 runs have ideal clocks, so their hold figure is not a sign-off figure. Cell
-area counts standard cells only, before fill.
+area counts standard cells only, without taps, fill and decap cells.
 
 ============== =================== ========= ========== ======= ======== ===== ========== =================
 Run            Stage reached       WNS (ps)  TNS (ps)   Hold    Overflow DRC   Cell area  Record
@@ -13,12 +13,14 @@ synth-s5       synthesis           n/a       n/a        n/a     n/a      n/a   9
 synth-s4       synthesis           n/a       n/a        n/a     n/a      n/a   7,638      ``synthesis.rst``
 place-1        placement           -329.6    -37,085    n/a     n/a      n/a   not kept   ``place.rst``
 place-2        placement           +36.8     0          -7.6    n/a      n/a   not kept   ``place.rst``
-place-3        placement           -43.3     -435       n/a     n/a      n/a   19,344     ``place.rst``
+place-3        placement           -43.3     -435       n/a     n/a      n/a   11,184     ``place.rst``
 route-trial    global route        -215.8    -31,518    -21.6   0        n/a   not kept   ``route_trial.rst``
 cts-1          clock tree          0         0          0       n/a      n/a   n/a        ``cts.rst``
 route-1        global route        -12.2     -58.2      0       0        n/a   n/a        ``route.rst``
 rtl-probe      logic checks        n/a       n/a        n/a     n/a      n/a   n/a        ``rtl_equivalence.rst``
 mutants-2      bench               n/a       n/a        n/a     n/a      n/a   n/a        ``mutants.rst``
+place-4        placement           0         0          n/a     n/a      n/a   11,245     ``cts_2.rst``
+cts-2          clock tree          0         0          0       n/a      n/a   12,569     ``cts_2.rst``
 ============== =================== ========= ========== ======= ======== ===== ========== =================
 
 WNS and TNS are on ``clk_core``, the only clock that misses in any run. The

@@ -80,7 +80,7 @@ registers can be placed nearer the input stage if it is not.
 Figure                          place-3
 =============================== ===================
 Instances (taps and buffers in) 90,224
-Standard cell area              19,344 um2
+Standard cell area (no taps)    11,184 um2
 Utilization after placement     52%
 Utilization at the floorplan    46.7%
 SLVT share                      7.2% (6,484)

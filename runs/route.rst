@@ -27,7 +27,22 @@ Routed nets         n/a          97,667
 =================== ============ ============
 
 Setup at SS lost 12 ps to the global-route parasitics, within the margin that
-the final ECO stage is meant to recover on the routed database. Detailed
-routing started on this database and had not finished when the run was
-stopped, so there is no DRC count, no extracted timing, no GDS and no
-``signoff run`` on it yet. 136,206 fill cells went in before detailed routing.
+the ECO stage on the routed database is meant to recover. 136,206 fill cells
+went in before detailed routing.
+
+Detailed routing was started again on this database with eight threads. Its
+first iteration took 48 minutes and left 27,506 violations, most of them on
+M2 and M3::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4
+    EOL                  0      0   1447      0    453      0    161
+    Metal Spacing      121      0    625      0   2082      0    334
+    Short                0      1   2483     91    921     23    253
+    eolKeepOut           0      0   7887      0   1453      0    675
+    [INFO DRT-0267] cpu time = 06:04:57, elapsed time = 00:47:41, memory = 31133.01 (MB)
+
+The run was stopped in its second iteration, at 21,295 violations, when the
+RTL equivalence fix (``rtl_equivalence.rst``) and the clock tree changes
+called for a new pass from synthesis. It gave no DRC count, extracted timing
+or GDS. Detailed routing now runs on twelve threads, and two of them at once
+would not fit in memory (33 GB at the second iteration).
