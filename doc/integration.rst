@@ -7,6 +7,22 @@ with the MAC to its west and the crypto engine to its east. The transit bus
 ``tr_in`` enters on the middle third of the north edge and ``tr_out`` leaves
 directly under it on the south edge, bit for bit.
 
+Outline
+-------
+
+The outline follows from the frozen RTL's synthesized area at 46% floorplan
+utilization, with the height 1.3 times the width as the plan sets it.
+
+============ ============ ============ =============
+Boundary     Width        Height       Area
+============ ============ ============ =============
+Die          174.474 um   226.800 um   39,571 um2
+Core         170.154 um   222.480 um   37,856 um2
+============ ============ ============ =============
+
+The core is inset 2.16 um on every side. These figures are a sign-off goal
+for later passes: a change that moves them moves the chip floorplan.
+
 Clocks and resets
 -----------------
 
