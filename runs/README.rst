@@ -21,6 +21,7 @@ rtl-probe      logic checks        n/a       n/a        n/a     n/a      n/a   n
 mutants-2      bench               n/a       n/a        n/a     n/a      n/a   n/a        ``mutants.rst``
 place-4        placement           0         0          n/a     n/a      n/a   11,245     ``cts_2.rst``
 cts-2          clock tree          0         0          0       n/a      n/a   12,569     ``cts_2.rst``
+route-2        global route        -27.7     -125.4     0       0        n/a   12,596     ``route_2.rst``
 ============== =================== ========= ========== ======= ======== ===== ========== =================
 
 WNS and TNS are on ``clk_core``, the only clock that misses in any run. The

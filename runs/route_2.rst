@@ -1,0 +1,51 @@
+Routing of the frozen RTL
+=========================
+
+The route stages ran on the cts-2 database from a clean checkout, as part of
+``make signoff``. Global routing on M2 to M7, with the layer adjustments of
+route-1, needed its extra iterations again and ended with no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              803748        292146           36.35%             0 /  0 /  0
+    M3             1083370        572891           52.88%             0 /  0 /  0
+    M4              932074        157930           16.94%             0 /  0 /  0
+    M5             1011200        320771           31.72%             0 /  0 /  0
+    Total          5742772       1571380           27.36%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1067325 um
+
+Repair against the global-route wires fixed 142 slew violations with 214
+buffers and 54 resizes, and 60 hold endpoints with 61 buffers. Legalizing the
+new cells cost setup, from -16.0 to -27.7 ps at SS. The stage took 595 s,
+and 145,996 fill, decap and tap cells went in before detailed routing.
+
+=================== ============ ================= ==================
+Figure              cts-2        global route      after repair
+=================== ============ ================= ==================
+Setup WNS, SS       0            -16.0 ps          -27.7 ps
+Setup TNS, SS       0            -76.3 ps          -125.4 ps
+Hold WNS, SS, FF    0            0                 0
+Overflow            n/a          0                 0
+=================== ============ ================= ==================
+
+Detailed route
+--------------
+
+Detailed routing ran on twelve threads in up to 37 GB. The first three
+iterations took most of the time, and the count then fell slowly to a floor
+of 38 on M4 and M6::
+
+    iteration   0      1      2      3    4    5    6    7    8    9   10   11   12   13
+    violations  28414  4341   3089   279  203  130  119  119  111  103  60   39   38   38
+    minutes     33     40     26     14   5    3    2    2    5    4    3    12   6    5
+
+    Viol/Layer          M4     V4     V5     M6
+    CutSpcTbl            0      1      1      0
+    EOL                  1      0      0      1
+    Metal Spacing        6      0      0      2
+    Short                8      0      0      9
+    eolKeepOut           3      0      0      6
+
+The router writes its marker report only when it stops, so their places are
+not known yet. M6 carries the 0.288 um supply straps every 5.4 um, and M4
+holds the SRAM pins and the via stacks from the M2 rails to the M5 straps, so
+the most likely cause is a few nets that meet fixed supply or macro shapes.
