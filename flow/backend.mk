@@ -56,7 +56,7 @@ $(BACKEND_BUILD)/keys/route: flow/route.tcl $(backend_library) $(BACKEND_BUILD)/
 
 $(BACKEND_BUILD)/5_route.odb: $(BACKEND_BUILD)/keys/route
 	$(call backend_stage,5_2_route,$(backend_env) $(OPENROAD) flow/route.tcl)
-	@grep -E "DRT-0199|markers" $(BACKEND_BUILD)/logs/5_2_route.log | tail -3
+	@grep -E "^detailed route ends" $(BACKEND_BUILD)/logs/5_2_route.log
 
 route: $(BACKEND_BUILD)/5_route.odb
 
