@@ -31,21 +31,23 @@ Detailed route
 --------------
 
 Detailed routing ran on twelve threads in up to 37 GB. The first three
-iterations took most of the time, and the count then fell slowly to a floor
-of 38 on M4 and M6::
+iterations took most of the time. The count then fell to 4 by the sixteenth
+iteration and held there, each iteration taking one to three minutes::
 
-    iteration   0      1      2      3    4    5    6    7    8    9   10   11   12   13
-    violations  28414  4341   3089   279  203  130  119  119  111  103  60   39   38   38
-    minutes     33     40     26     14   5    3    2    2    5    4    3    12   6    5
+    iteration   0      1      2      3    4    5    6    7    8    9   10   11   12   13   14   15   16 to 21
+    violations  28414  4341   3089   279  203  130  119  119  111  103  60   39   38   38   10   10   4
+    minutes     33     40     26     14   5    3    2    2    5    4    3    12   6    5    10   2    1 to 8
 
-    Viol/Layer          M4     V4     V5     M6
-    CutSpcTbl            0      1      1      0
-    EOL                  1      0      0      1
-    Metal Spacing        6      0      0      2
-    Short                8      0      0      9
-    eolKeepOut           3      0      0      6
+    Viol/Layer          M4     M6
+    Metal Spacing        2      0
+    Short                1      1
 
 The router writes its marker report only when it stops, so their places are
 not known yet. M6 carries the 0.288 um supply straps every 5.4 um, and M4
 holds the SRAM pins and the via stacks from the M2 rails to the M5 straps, so
-the most likely cause is a few nets that meet fixed supply or macro shapes.
+the likely cause is a few nets that meet fixed supply or macro shapes.
+
+With the stock end at iteration 64, the run would go on for another hour or
+more with no sign of progress. The route stage now stops at iteration 20 and
+keeps its database, and the ECO stage rips up and reroutes the nets at the
+markers. That version has not run yet.

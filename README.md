@@ -20,8 +20,8 @@ steps in the west.
 
 The block is not signed off. The frozen RTL has been placed, given its clock
 trees and globally routed with no overflow (runs cts-2 and route-2), but its
-detailed route had not converged when this was written, so there is no GDS
-and no whole `signoff run` yet.
+detailed route did not end clean, so there is no GDS and no whole
+`signoff run` yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,11 +45,11 @@ and no whole `signoff run` yet.
 ## What is open
 
 - Detailed routing of the frozen RTL (route-2) went from 28,414 violations
-  after its first iteration to 38 after its tenth, and then stopped
-  improving, on M4 and M6. Until it ends clean there is no GDS, no ECO stage
-  run and no whole `signoff run`; `make signoff` stops at the route stage.
-  The ECO and final stages (`flow/eco.tcl`, `flow/finish.tcl`) have not run
-  yet.
+  after its first iteration to 4 after its sixteenth, on M4 and M6, and then
+  held there. Until a route ends clean there is no GDS and no whole
+  `signoff run`. The route stage now stops at iteration 20 and the ECO stage
+  reroutes the nets at the markers, but neither that version nor the final
+  stage (`flow/eco.tcl`, `flow/finish.tcl`) has run yet.
 - The placed instance count, about 90,600 with taps, is far above the
   50,000-cell estimate (runs/synthesis.rst).
 - Four mutants of the main draw survive (two in all modules, two in control
