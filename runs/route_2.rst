@@ -32,22 +32,33 @@ Detailed route
 
 Detailed routing ran on twelve threads in up to 37 GB. The first three
 iterations took most of the time. The count then fell to 4 by the sixteenth
-iteration and held there, each iteration taking one to three minutes::
+iteration and crept down from there, to 2 shorts on M6 by the fortieth::
 
-    iteration   0      1      2      3    4    5    6    7    8    9   10   11   12   13   14   15   16 to 21
-    violations  28414  4341   3089   279  203  130  119  119  111  103  60   39   38   38   10   10   4
-    minutes     33     40     26     14   5    3    2    2    5    4    3    12   6    5    10   2    1 to 8
+    iteration   0      1      2      3    4    5    6    7    8    9   10   11   12 to 15  16 to 37  38 to 40
+    violations  28414  4341   3089   279  203  130  119  119  111  103  60   39   38 to 10  4 or 3    4, then 2
+    minutes     33     40     26     14   5    3    2    2    5    4    3    12   2 to 10   1 to 8    4 each
 
-    Viol/Layer          M4     M6
-    Metal Spacing        2      0
-    Short                1      1
+    Viol/Layer          M6
+    Short                2
 
-The router writes its marker report only when it stops, so their places are
-not known yet. M6 carries the 0.288 um supply straps every 5.4 um, and M4
-holds the SRAM pins and the via stacks from the M2 rails to the M5 straps, so
-the likely cause is a few nets that meet fixed supply or macro shapes.
+The last iterations ran on one thread, about four minutes each, and the
+stock end is iteration 64. The run was stopped after iteration 40, three
+hours and twenty minutes in, since it could not have ended and been signed
+off within the time left. The router writes its database and its marker
+report only when it stops, so the stopped run left neither, and the places
+of the two shorts are not known. M6 carries the 0.288 um supply straps every
+5.4 um, so the likely cause is a net that meets a fixed supply shape there.
 
-With the stock end at iteration 64, the run would go on for another hour or
-more with no sign of progress. The route stage now stops at iteration 20 and
-keeps its database, and the ECO stage rips up and reroutes the nets at the
-markers. That version has not run yet.
+The route stage now stops at iteration 20 and keeps its database, and the ECO
+stage rips up and reroutes the nets at the markers. That version has not run
+yet.
+
+What was tried
+--------------
+
+Halving the M5 and M6 strap count (a pitch of 10.8 um for 5.4) would free
+M3 and M4 of half the via stacks from the M2 rails, where most of the first
+iterations' violations were. The trial's power grid stage stopped with
+PDN-0233: with that pitch no M5 strap crossed the supply stripes of the five
+inner delay buffer macros. It needs an offset that lands a strap on each
+macro before it can be judged at global route.

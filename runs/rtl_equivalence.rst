@@ -54,3 +54,15 @@ The trial synthesized the new RTL and floorplanned it without scan stitching,
 so its structure check reports the unstitched scan pins and is not a result.
 The nine points left to 20,000 random cycles are the SA table's macro address
 registers. The whole flow was then run again from synthesis on this RTL.
+
+On the cts-2 database of the frozen RTL, with its scan chains stitched, the
+same five checks all passed::
+
+    PASS  size         2 of 2 items passed, 42 s
+    PASS  structure    7 of 7 items passed, 45 s
+            note: constant outputs that are listed: 5
+    PASS  equiv        6 of 6 items passed, 82 s
+    PASS  crossings    3 of 3 items passed, 87 s
+    PASS  rtl          7 of 7 items passed, 374 s
+
+They have not run on a routed netlist.

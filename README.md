@@ -31,7 +31,7 @@ detailed route did not end clean, so there is no GDS and no whole
 | Mutants caught, all modules | 85% of 30 | 93% (28) | `signoff --only mutants` |
 | Mutants caught, control logic | 70% of 20 | 90% (18) | `signoff --only mutants` |
 | Line and branch coverage | 90% | 99.3% and 98.0% | `signoff --only coverage` |
-| RTL equivalence of the netlist | proved | 7 of 7 items, 9 of 36,488 points on random cycles | trial synthesis, runs/rtl_equivalence.rst |
+| RTL equivalence of the netlist | proved | 7 of 7 items, 9 of 36,488 points on random cycles | cts-2 database, runs/rtl_equivalence.rst |
 | Setup at SS, `clk_core` | 0 ps after routing | met placed and after the tree, -27.7 ps (TNS -125 ps) after global route | place-4, cts-2, route-2 |
 | Setup at SS, `clk_axi`, `clk_transit` | 0 ps after routing | met after global route | route-2 |
 | Hold at SS and FF | 0 ps | met after global route, estimated wires | route-2 |
@@ -45,11 +45,15 @@ detailed route did not end clean, so there is no GDS and no whole
 ## What is open
 
 - Detailed routing of the frozen RTL (route-2) went from 28,414 violations
-  after its first iteration to 4 after its sixteenth, on M4 and M6, and then
-  held there. Until a route ends clean there is no GDS and no whole
-  `signoff run`. The route stage now stops at iteration 20 and the ECO stage
+  after its first iteration to 4 after its sixteenth and 2 shorts on M6 after
+  its fortieth, at about four minutes an iteration, and was stopped there.
+  Until a route ends there is no GDS and no whole `signoff run`. The route
+  stage now stops at iteration 20 and keeps its database, and the ECO stage
   reroutes the nets at the markers, but neither that version nor the final
-  stage (`flow/eco.tcl`, `flow/finish.tcl`) has run yet.
+  stage (`flow/eco.tcl`, `flow/finish.tcl`) has run yet (runs/route_2.rst).
+- Logic checks on the clock-tree database of the frozen RTL passed with
+  `signoff --only size,equiv,rtl,structure,crossings`; they have not run on
+  a routed netlist.
 - The placed instance count, about 90,600 with taps, is far above the
   50,000-cell estimate (runs/synthesis.rst).
 - Four mutants of the main draw survive (two in all modules, two in control
