@@ -146,7 +146,37 @@ if {[llength $changed] > 0 || [llength $marker_nets] > 0} {
     puts "eco nets rerouted: $rerouted"
 
     global_route -end_incremental
-    detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1
+
+    # The router can stop with DRT-1231, a pin without an access point, on a net that the repair never touched.
+    # The nets that its message names lose their wires too, and the route runs again, at most twice more.
+    set attempt 0
+    while {[catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
+        incr attempt
+        set stuck {}
+        foreach token [regexp -all -inline {[^\s(){}]+} $message] {
+            set token [string trimright $token ".,:"]
+            set net [$block findNet $token]
+            if {$net eq "NULL"} {
+                set iterm [$block findITerm $token]
+                if {$iterm ne "NULL"} {
+                    set net [$iterm getNet]
+                }
+            }
+            if {$net ne "NULL" && $net ne "" && ![$net isSpecial] && $net ni $stuck} {
+                lappend stuck $net
+            }
+        }
+        puts "eco route attempt $attempt stopped: $message"
+        if {$attempt > 2 || [llength $stuck] == 0} {
+            error $message
+        }
+        foreach net $stuck {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "eco nets unrouted after attempt $attempt: [llength $stuck]"
+    }
 
     set markers 0
     if {[file exists $reports/5_3_eco_drc.rpt]} {
