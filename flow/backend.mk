@@ -21,7 +21,7 @@ define backend_stage
 	if [ $$status -ne 0 ]; then tail -20 $(BACKEND_BUILD)/logs/$(1).log; exit $$status; fi
 endef
 
-.PHONY: cts route eco final check-final-cells check-clock-slew check-utilization check-scan check-fourstate \
+.PHONY: cts route eco final picture-final check-final-cells check-clock-slew check-utilization check-scan check-fourstate \
 	check-backend-scripts signoff
 
 # the placed database, copied so that a new placement never changes a stage in progress
@@ -88,6 +88,14 @@ $(BACKEND_BUILD)/6_final.odb $(BACKEND_BUILD)/6_final.v $(BACKEND_BUILD)/6_final
 
 final: $(BACKEND_BUILD)/6_final.gds
 
+# layout picture of the final database
+$(BACKEND_BUILD)/6_final.png: flow/picture.tcl flow/picture.py $(BACKEND_BUILD)/6_final.odb
+	$(call backend_stage,6_final_picture,PICTURE_ODB=$(BACKEND_BUILD)/6_final.odb \
+		PICTURE_SHAPES=$(BACKEND_BUILD)/6_final_shapes.txt $(OPENROAD) flow/picture.tcl)
+	$(PYTHON_EXE) flow/picture.py $(BACKEND_BUILD)/6_final_shapes.txt $@
+
+picture-final: $(BACKEND_BUILD)/6_final.png
+
 # own checks
 # the routed netlist, with its tree, hold, tie, fill and decap cells, holds no withheld cell
 check-final-cells: $(BACKEND_BUILD)/6_final.v
@@ -152,14 +160,18 @@ check-backend-scripts: $(BACKEND_BUILD)/3_place.odb $(BACKEND_BUILD)/6_final.v $
 		|| { tail -5 $(BACKEND_BUILD)/logs/case_fourstate.log; exit 1; }
 
 # Everything from a clean checkout through GDS, then sign-off and the own checks. Every step runs even after
-# one fails, and the target fails at the end if any did.
+# one fails, and the target fails at the end if any did. The checks of the final layout are not tried without
+# it, since each would start the failed stage again.
 signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory final || failed="$$failed final"; \
+	@failed=""; final=1; \
+	$(MAKE) --no-print-directory final || { failed="$$failed final"; final=0; }; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	for check in check-cells check-floorplan check-sdc check-scripts check-final-cells check-clock-slew \
-		check-utilization check-scan check-fourstate check-backend-scripts; do \
+	for check in check-cells check-floorplan check-sdc check-scripts check-fourstate; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	for check in check-final-cells check-clock-slew check-utilization check-scan check-backend-scripts; do \
+		if [ $$final = 1 ]; then $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+		else echo "$$check not run: no final layout"; failed="$$failed $$check"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
