@@ -57,23 +57,27 @@ puts "eco fillers removed: $fillers"
 set instances_before [instance_table]
 set nets_before [net_table]
 
-# The transit flops keep their masters. Their regions are as tight as the bands, so a larger flop finds no room
-# there among the locked cells, and legalization stopped with DPL-0017.
+# The transit flops keep their masters, which are put back after repair. Their regions are as tight as the
+# bands, so a larger flop finds no room there among the locked cells, and legalization stopped with DPL-0017.
+# Marking them dont_touch instead stopped repair_design, which then could not buffer their inputs (RSZ-3006).
 set fenced {}
 foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend fenced $inst
+    if {[$inst getGroup] ne "NULL"} {
+        lappend fenced $inst [$inst getMaster]
     }
 }
-puts "eco fenced cells held: [llength $fenced]"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
-foreach inst $fenced {
-    $inst setDoNotTouch 0
+set restored 0
+foreach {inst master} $fenced {
+    if {[$inst getMaster] ne $master} {
+        $inst swapMaster $master
+        incr restored
+    }
 }
+puts "eco fenced cells given back their masters: $restored"
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
