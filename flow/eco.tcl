@@ -44,16 +44,18 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew ca
     > $reports/5_3_eco_before_hold.rpt
 
 # repair
-# Fillers leave no room for a new buffer, so they come out first and go back after legalization. Decap cells
-# stay where they are, since their M1 shapes could meet routed pins if they were placed again.
+# Fill and decap cells come out first, since with only the fillers gone 516 of 725 new and resized cells found
+# no room within legalization's reach (DPL-0036). Both go back after legalization and before routing, so that
+# the router sees the decap cells' M1 shapes.
+set fill_masters [lsearch -all -inline -regexp [read_lines $kit/approved.txt] {^(DECAP|FILLER)}]
 set fillers 0
 foreach inst [$block getInsts] {
-    if {[string match FILLER* [[$inst getMaster] getName]]} {
+    if {[[$inst getMaster] getName] in $fill_masters} {
         odb::dbInst_destroy $inst
         incr fillers
     }
 }
-puts "eco fillers removed: $fillers"
+puts "eco fill and decap cells removed: $fillers"
 set instances_before [instance_table]
 set nets_before [net_table]
 
@@ -127,6 +129,7 @@ if {[llength $changed] > 0 || [llength $marker_nets] > 0} {
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
+    filler_placement $fill_masters
     check_placement -verbose
 
     # Every net whose pins changed, or whose pins sit on a cell that moved, loses its wires and is routed again.
@@ -204,11 +207,9 @@ if {[llength $changed] > 0 || [llength $marker_nets] > 0} {
     }
     puts "eco route ends with $markers violations"
 } else {
+    filler_placement $fill_masters
     global_route -end_incremental
 }
-# fill
-set fill_masters [lsearch -all -inline -regexp [read_lines $kit/approved.txt] {^FILLER}]
-filler_placement $fill_masters
 global_connect
 check_placement -verbose
 write_db $backend/5_3_eco.odb

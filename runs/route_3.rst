@@ -1,0 +1,76 @@
+Detailed route and ECO of the frozen RTL
+========================================
+
+Run route-3 is the detailed route of the route-2 global-route database,
+rebuilt from a clean checkout by ``make signoff`` with every earlier stage
+skipped by its content key. Detailed routing ran on twelve threads and
+stopped at its twentieth iteration, as the route stage now asks, with four
+violations left. It took 2 h 56 min (10,553 s) and up to 37.3 GB. The
+iterations repeated route-2 exactly up to its sixteenth, as the fixed thread
+count should make them::
+
+    iteration   0      1      2      3    4    5    6    7    8    9   10  11  12  13  14  15  16 to 19
+    violations  28414  4341   3089   279  203  130  119  119  111  103  60  39  38  38  10  10  4
+    minutes     25     33     24     13   4    3    2    2    5    5    3   11  5   5   11  2   1 to 10
+
+    Viol/Layer          M4     M6
+    Metal Spacing        2      0
+    Short                1      1
+    Total wire length = 910581 um.
+    Total number of vias = 1043744.
+    [INFO ANT-0002] Found 0 net violations.
+
+All four markers lie at the pins of two SRAMs, which the kit's fakeram
+abstracts put on M4 along the macro's west edge. Three are at
+``u_outer_buffer.u_bank3`` near (94.9, 101.0) um: a short and a spacing
+error between a signal and the macro's own M4, and a short on M6 between
+``outer_read_word[229]`` and a repair buffer's net above the pin row. The
+fourth is a spacing error between ``u_sa_table.u_way0``'s M4 and a leaf net
+of the ``clk_core`` tree. The router reaches these pins only from the
+west, and the pin row leaves it one track between pins.
+
+Timing on the extracted layout
+------------------------------
+
+Extraction of the routed layout made setup at SS worse than the global
+route's estimate, from -27.7 to -45.4 ps, and hold stayed met at both
+corners. The worst path runs from a field register of parse step 2 through
+fifteen repeaters and twelve gates to a state register of the same step, and
+its launch clock arrives 97 ps after its capture clock::
+
+    500.0  500.0   clock network delay (propagated)
+    ...
+    402.6 1513.6   clock network delay (propagated)
+    -30.0 1483.6   clock uncertainty
+     23.4 1507.0   clock reconvergence pessimism
+          -45.4   slack (VIOLATED)
+
+================== ============= ==================
+Figure             global route  extracted, route-3
+================== ============= ==================
+Setup WNS, SS      -27.7 ps      -45.4 ps
+Setup TNS, SS      -125.4 ps     -441.5 ps
+Hold WNS, SS, FF   0             0
+DRC markers        n/a           4
+================== ============= ==================
+
+ECO stage
+---------
+
+The ECO stage repairs slew, setup and hold on the extracted layout, places
+only the new and resized cells, rips up their nets and the nets at the
+route's markers, and routes them again. Its first try stopped in
+legalization::
+
+    [ERROR DPL-0017] cannot place instance u_transit.stage1\[1\]_reg.
+
+Repair had resized a transit flop, and the transit regions are as tight as
+their bands, so the larger flop found no room among the locked cells. Marking
+the 1,024 transit flops dont_touch then stopped repair_design, which could no
+longer buffer their inputs::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_transit.stage2\[184\]_reg/D' is dont_touch.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net net47576
+
+The stage now lets repair work freely and puts each transit flop's master
+back afterwards.
