@@ -72,11 +72,16 @@ $(BACKEND_BUILD)/5_3_eco.odb: $(BACKEND_BUILD)/keys/eco
 eco: $(BACKEND_BUILD)/5_3_eco.odb
 
 # final database, views, extracted timing and GDS, then the copies that sign-off reads
-$(BACKEND_BUILD)/keys/final: flow/finish.tcl flow/stream_gds.py $(backend_library) $(BACKEND_BUILD)/5_3_eco.odb always
+# The final stage takes the detailed route's database. The ECO stage runs on its own, since its detailed route
+# works over the whole die again, in as much memory as the first, and it has not yet run to its end.
+# FINAL_INPUT=$(BACKEND_BUILD)/5_3_eco.odb finishes its result instead.
+FINAL_INPUT ?= $(BACKEND_BUILD)/5_route.odb
+
+$(BACKEND_BUILD)/keys/final: flow/finish.tcl flow/stream_gds.py $(backend_library) $(FINAL_INPUT) always
 	$(content_key)
 
 $(BACKEND_BUILD)/6_final.gds: $(BACKEND_BUILD)/keys/final
-	$(call backend_stage,6_final,$(backend_env) $(OPENROAD) flow/finish.tcl)
+	$(call backend_stage,6_final,$(backend_env) FINAL_INPUT=$(FINAL_INPUT) $(OPENROAD) flow/finish.tcl)
 	$(call backend_stage,6_final_gds,$(PYTHON_EXE) flow/stream_gds.py --def $(BACKEND_BUILD)/6_final.def \
 		--top daqing_prs --technology $(KLAYOUT_TECH) --lef $$(cat $(KIT_DIR)/lef.txt) --gds $(CELL_GDS) \
 		--black-boxes 'fakeram_256x128|fakeregfile_64x64' --out $@)

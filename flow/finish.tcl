@@ -1,6 +1,6 @@
 source flow/corners.tcl
 set ::clock_tree_built 1
-load_corners $backend/5_3_eco.odb
+load_corners $::env(FINAL_INPUT)
 set block [ord::get_db_block]
 set reports $backend/reports
 
