@@ -22,9 +22,11 @@ mutants-2      bench               n/a       n/a        n/a     n/a      n/a   n
 place-4        placement           0         0          n/a     n/a      n/a   11,245     ``cts_2.rst``
 cts-2          clock tree          0         0          0       n/a      n/a   12,569     ``cts_2.rst``
 route-2        global route        -27.7     -125.4     0       0        n/a   12,596     ``route_2.rst``
+route-3        GDS, sign-off       -45.4     -441.5     -0.3    0        4     12,596     ``route_3.rst``, ``signoff.rst``
 ============== =================== ========= ========== ======= ======== ===== ========== =================
 
 WNS and TNS are on ``clk_core``, the only clock that misses in any run. The
 hold figure of route-trial is at FF before hold repair; cts-1 is on place-3,
-with setup and hold read at SS and FF after repair. place-3 is the
+with setup and hold read at SS and FF after repair. route-3 is read by
+``signoff run`` on the extracted layout, with hold at FF. place-3 is the
 database that the continuous integration flow rebuilds.

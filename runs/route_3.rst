@@ -73,4 +73,40 @@ longer buffer their inputs::
     [ERROR RSZ-3006] Failed to insert buffer before loads for net net47576
 
 The stage now lets repair work freely and puts each transit flop's master
-back afterwards.
+back afterwards. The third try stopped in legalization again, on 516 of the
+725 new and resized cells::
+
+    Rip-up and replace Failure:      515
+    [ERROR DPL-0036] Detailed placement failed.
+
+With only the fillers out, the free sites in reach were the one- and
+two-site gaps that the fillers had held, since the decap cells took every
+larger gap before detailed routing. The stage now takes the decap cells out
+with the fillers and places both again after legalization, before routing.
+The fourth try legalized every cell and ripped up 840 nets::
+
+    [INFO RSZ-0038] Inserted 447 buffers in 388 nets.
+    [INFO RSZ-0051] Resized 80 instances: 10 up, 0 up match, 0 down, 70 VT
+    [INFO RSZ-0032] Inserted 138 hold buffers.
+    eco fenced cells given back their masters: 10
+    eco instances new or resized: 725
+    eco nets at route markers: 5
+    eco nets rerouted: 840
+
+Setup repair reached +2.3 ps against its 5 ps margin on the extracted
+wires, with 80 resizes and no new buffer. Its detailed route then worked
+over the whole die again, not only around the 840 nets, at about the first
+route's pace and memory: 31 GB at a fifth of its first iteration, after
+seven minutes of pin access. A sign-off probe on the unrepaired layout was
+running beside it, and the kernel killed the route for memory at 34 GB::
+
+    Out of memory: Killed process 3940 (openroad.bin) total-vm:35188852kB, anon-rss:34059864kB
+
+At that pace the ECO would have needed about 1 h 40 min more, alone on the
+machine. The final stage therefore takes the detailed route's database, and
+the ECO runs on its own (``make eco``, then ``make final
+FINAL_INPUT=build/backend/5_3_eco.odb``). Two of its lessons stand for the
+next round. Its detailed route must run alone, since it needs the first
+route's memory. Its repair_design needs a slew margin, since it found 388
+slew violations on the flow's extraction where sign-off found 934 pins over
+80 ps at SS on its own.

@@ -10,50 +10,55 @@ neighboring DMA block's 512-bit host write bus through two register stages.
 It is implemented flat as one level, `daqing_prs`, in ASAP7 at 900 MHz on the
 approved cell list, with four parse steps.
 
-<img src="runs/layout.png" alt="placed layout" width="320">
+<img src="runs/layout.png" alt="final layout" width="320">
 
-The picture is the placed layout of run place-3: the SA row on the north
-edge, the two delay buffer blocks, the transit bands in green, the parse
-steps in the west.
+The picture is the final layout of run route-3: the SA row on the north
+edge, the two delay buffer blocks, the transit bands in green, flops in dark
+blue, logic in light blue and buffers in orange.
 
 ## Targets and results
 
-The block is not signed off. The frozen RTL has been placed, given its clock
-trees and globally routed with no overflow (runs cts-2 and route-2), but its
-detailed route did not end clean, so there is no GDS and no whole
-`signoff run` yet.
+The block is not signed off. The frozen RTL has been taken from a clean
+checkout through detailed routing to GDS, and `signoff run` has judged it in
+both modes (runs/signoff.rst). It ended in SIGNOFF FAIL: the function and
+logic checks pass, and timing, routing, LVS and IR drop miss. Every failed
+item stands in `signoff/pending` with its figure and cause.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate, back-to-back 65-byte frames | 200 Gb/s or more | 204.02 Gb/s | bench `test=workload` |
+| Line rate, back-to-back 65-byte frames | 200 Gb/s or more | 204.02 Gb/s | signoff, route-3 |
 | Outer lane latency | 23 cycles or fewer | 19 cycles | every bench run |
 | SA path | 7 cycles or fewer | 5 cycles | RTL assertion in every bench run |
-| Mutants caught, all modules | 85% of 30 | 93% (28) | `signoff --only mutants` |
-| Mutants caught, control logic | 70% of 20 | 90% (18) | `signoff --only mutants` |
+| Mutants caught, all modules | 85% of 30 | 93% (28) | signoff, route-3 |
+| Mutants caught, control logic | 70% of 20 | 90% (18) | signoff, route-3 |
 | Line and branch coverage | 90% | 99.3% and 98.0% | `signoff --only coverage` |
-| RTL equivalence of the netlist | proved | 7 of 7 items, 9 of 36,488 points on random cycles | cts-2 database, runs/rtl_equivalence.rst |
-| Setup at SS, `clk_core` | 0 ps after routing | met placed and after the tree, -27.7 ps (TNS -125 ps) after global route | place-4, cts-2, route-2 |
-| Setup at SS, `clk_axi`, `clk_transit` | 0 ps after routing | met after global route | route-2 |
-| Hold at SS and FF | 0 ps | met after global route, estimated wires | route-2 |
-| Withheld cells | 0 | 0 (placed) | place-4 |
-| SLVT share of instances | 28% or less | 8.3% (placed) | place-4 |
+| Gate-level simulation of the final netlist | passes | 24 of 24 | signoff, route-3 |
+| RTL equivalence of the final netlist | proved | 7 of 7 items, 9 of 36,488 points on random cycles | signoff, route-3 |
+| Setup at SS, `clk_core` | 0 ps | -45.4 ps, 39 endpoints, TNS -441.5 ps | signoff, route-3 |
+| Setup at SS, `clk_axi`, `clk_transit` | 0 ps | met | signoff, route-3 |
+| Hold at FF | 0 ps | -0.28 ps, one scan input | signoff, route-3 |
+| Data transition | 80 ps | 124 ps at SS, 934 pins over | signoff, route-3 |
+| Clock transition | 50 ps | 73.2 ps at TT (sign-off), 76.1 ps at SS (own check) | route-3 |
+| Port register skew, `clk_core` | 55.6 ps | 73.5 ps at SS | signoff, route-3 |
+| Routing and LVS | clean | 4 router markers, 2 shorts | signoff, route-3 |
+| DRC | clean | clean on 83 of 414 windows | signoff, route-3 |
+| Static IR drop | 3% per rail | 3.45% VDD, 3.29% VSS | signoff, route-3 |
+| Power at the workload | | 121.6 mW | signoff, route-3 |
+| Withheld cells | 0 | 0 in the final netlist | route-3 |
+| SLVT share of instances | 28% or less | 7.0% in the final netlist | route-3 |
 | Utilization at the floorplan | 46% | 46.1% | place-4 |
-| Outline | north-south 1.3 x east-west | die 174.5 x 226.8 um, core 170.2 x 222.5 um | place-4 |
-| Clock transition | 50 ps | no net over 45 ps at SS, estimated wires | cts-2 |
-| Static IR drop | 3% per rail | not yet measured | |
+| Outline | north-south 1.3 x east-west | die 174.5 x 226.8 um, core 170.2 x 222.5 um | route-3 |
 
 ## What is open
 
-- Detailed routing of the frozen RTL (route-2) went from 28,414 violations
-  after its first iteration to 4 after its sixteenth and 2 shorts on M6 after
-  its fortieth, at about four minutes an iteration, and was stopped there.
-  Until a route ends there is no GDS and no whole `signoff run`. The route
-  stage now stops at iteration 20 and keeps its database, and the ECO stage
-  reroutes the nets at the markers, but neither that version nor the final
-  stage (`flow/eco.tcl`, `flow/finish.tcl`) has run yet (runs/route_2.rst).
-- Logic checks on the clock-tree database of the frozen RTL passed with
-  `signoff --only size,equiv,rtl,structure,crossings`; they have not run on
-  a routed netlist.
+- Timing, routing, LVS, IR drop and the clock checks miss, as
+  `signoff/pending` lists. The ECO stage, which repairs setup, hold and
+  slew on the extracted layout and reroutes the marker nets, legalizes its
+  changes but its detailed route, which works over the whole die again in
+  about 35 GB, has not run to its end (runs/route_3.rst). The final stage
+  takes the detailed route's database until it does.
+- Detailed routing stops at its twentieth iteration with four markers at
+  SRAM pins, after 2 h 56 min on twelve threads.
 - The placed instance count, about 90,600 with taps, is far above the
   50,000-cell estimate (runs/synthesis.rst).
 - Four mutants of the main draw survive (two in all modules, two in control
@@ -93,7 +98,9 @@ OpenROAD-flow-scripts where it lies (`$FLOW_HOME/platforms/asap7`).
 |---|---|
 | `make synth floorplan power place` | the flow through placement in `build/flow` |
 | `make place-report picture` | timing at SS and the layout picture |
-| `make cts route eco final` | clock tree, global and detailed route, the routed ECO and GDS in `build/backend` |
+| `make cts route final` | clock tree, global and detailed route and GDS in `build/backend` |
+| `make eco` | timing repair on the routed layout, with the touched nets routed again |
+| `make picture-final` | the final layout picture |
 | `make cases` | the bench's vectors, generated by the reference model |
 | `make signoff` | everything to GDS, `signoff run` and the project's own checks |
 
