@@ -2,7 +2,9 @@ First whole sign-off run
 ========================
 
 ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=14`` ran from a clean
-checkout of commit 0b2df49 on the route-3 database, in both modes. The final
+checkout of commit 0b2df49 on the route-3 database, in both modes. Synthesis,
+placement, the clock tree and global routing were kept from the route-2 run
+of the same checkout, since their inputs' content had not changed. The final
 stage extracted the routed layout, wrote the database, netlist and DEF, and
 streamed the GDS in about four minutes. ``signoff run`` then took 31 minutes
 and ended in SIGNOFF FAIL, with 21 checks passed, six failed and seven not
@@ -81,6 +83,30 @@ second short joins VSS on M2 to the obstruction of
 ``u_inner_buffer.u_bank4``, which the router does not judge. Static IR drop,
 fed only at the eight M9 pin shapes of each rail, is 3.45% on VDD and 3.29%
 on VSS at ``u_inner_buffer.u_bank1``, against 3%.
+
+Own checks
+----------
+
+``make signoff`` then ran the project's own checks on the same layout. All
+but the clock slew check passed.
+
+======================== ======== ==============================================
+Check                    Result   Figure
+======================== ======== ==============================================
+approved cells, final    pass     0 withheld of 245,027 instances
+SLVT share, final        pass     7.0% (17,156 instances)
+clock slew, SS           fail     76.1 ps, 28 of 14,404 tree pins over 50 ps
+clock slew, TT and FF    fail     73.2 and 73.3 ps, 7 pins over
+utilization              pass     54.8% against 60%, every row filled
+scan shift, 12 chains    pass     0 wrong bits on every chain
+four-state reset         pass     control outputs known in all 91 cycles
+bad-input cases          pass     each check fails on its bad input
+======================== ======== ==============================================
+
+The clock slew figures are the same in both modes. All but one of the pins
+over the limit at SS are registers and a clock gate of parse steps 2 and 3,
+the last a ``clk_transit`` leaf buffer. Their slew changes little between
+corners, so the routed leaf wires rather than their drivers set it.
 
 What was not run
 ----------------
