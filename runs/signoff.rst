@@ -9,7 +9,9 @@ stage extracted the routed layout, wrote the database, netlist and DEF, and
 streamed the GDS in about four minutes. ``signoff run`` then took 31 minutes
 and ended in SIGNOFF FAIL, with 21 checks passed, six failed and seven not
 applicable. It wrote ``runs/signoff.csv``. The failed items are those of
-``signoff/pending``, which was written after the run.
+``signoff/pending``, which was written after the run. A second run of the
+six failed checks alone, with the list in place, found every one open and
+no row left over.
 
 =========== ========= =====================================================
 Group       Verdict   Figures
