@@ -69,7 +69,9 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
-repair_design
+# Sign-off's extraction found 934 pins over the 80 ps limit at SS where the flow's own found 388, so repair
+# aims 20% under the limit.
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 set restored 0
