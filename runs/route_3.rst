@@ -109,4 +109,4 @@ FINAL_INPUT=build/backend/5_3_eco.odb``). Two of its lessons stand for the
 next round. Its detailed route must run alone, since it needs the first
 route's memory. Its repair_design needs a slew margin, since it found 388
 slew violations on the flow's extraction where sign-off found 934 pins over
-80 ps at SS on its own.
+80 ps at SS on its own. The stage now asks for 20%, which has not run yet.
