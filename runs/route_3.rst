@@ -109,4 +109,32 @@ FINAL_INPUT=build/backend/5_3_eco.odb``). Two of its lessons stand for the
 next round. Its detailed route must run alone, since it needs the first
 route's memory. Its repair_design needs a slew margin, since it found 388
 slew violations on the flow's extraction where sign-off found 934 pins over
-80 ps at SS on its own. The stage now asks for 20%, which has not run yet.
+80 ps at SS on its own. The stage now asks for 20%.
+
+With that margin, the ECO ran again alone from the same databases. Repair
+found seven times as many slew violations and touched five times as many
+cells. It gave 193 transit flops back their masters, which leaves their
+input and output nets to the next round::
+
+    [INFO RSZ-0034] Found 2695 slew violations.
+    [INFO RSZ-0039] Resized 1510 instances.
+    [INFO RSZ-0038] Inserted 2195 buffers in 1624 nets.
+    [INFO RSZ-0032] Inserted 147 hold buffers.
+    eco instances new or resized: 3758
+    eco nets rerouted: 5925
+
+Its detailed route was halfway through its first iteration after 22
+minutes, with 10,088 violations and 34.8 GB, and had no chance to end and
+be signed off in the time left. It was stopped, and it wrote no database.
+
+=========================== ============== =================
+ECO repair                  no margin      20% slew margin
+=========================== ============== =================
+Slew violations found       388            2,695
+Buffers for slew            447            2,195
+Hold buffers                138            147
+Cells new or resized        725            3,758
+Nets rerouted               840            5,925
+Route                       killed, memory stopped by hand
+=========================== ============== =================
+
