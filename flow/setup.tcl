@@ -32,7 +32,7 @@ proc restrict_cells {} {
 }
 
 proc set_wire_parasitics {} {
-    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    source flow/wire_rc.tcl
     # M8 and M9 carry only supply, and the platform gives them no resistance
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
