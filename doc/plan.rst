@@ -185,12 +185,21 @@ Floorplan
 ---------
 
 The die is a rectangle whose north-south side is 1.3 times its east-west side.
-It is sized for 46% utilization at the floorplan stage, counted as standard
-cells and macros over the core area. The macros take
-4 x 16.72 x 84 + 10 x 8.36 x 28 = 7,959 um2, and the synthesized cells with
-their scan flops 9,370 um2. The core is therefore 168.5 by 220.3 um and the
-die 172.8 by 224.6 um, at 46.7% (run place-3). The outline is fixed at RTL
-freeze.
+It was sized at the RTL freeze for 46% utilization at the floorplan stage,
+counted as standard cells and macros over the core area. The macros take
+4 x 16.72 x 84 + 10 x 8.36 x 28 = 7,959 um2, and the synthesized cells of the
+frozen RTL with their scan flops 9,497 um2, 17,456 um2 together. At 46% the
+core needs 37,948 um2. Its height is rounded to a multiple of 2.16 um, where
+rows of 0.27 um meet M4 tracks of 0.048 um, and a margin of 2.16 um on every
+side leaves room for the pins. The result is fixed in the floorplan script as
+figures, so that a new synthesis cannot move the outline.
+
+=============== ===================== ==========
+Outline         Size                  Area
+=============== ===================== ==========
+Die             174.474 x 226.800 um  39,571 um2
+Core            170.154 x 222.480 um  37,856 um2
+=============== ===================== ==========
 
 ::
 

@@ -3,9 +3,6 @@ load_corners $backend/3_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The platform estimates clock wires at 51 ohm/um. The tree runs on M5 and above, and M5 has 19.
-set_wire_rc -clock -layer M5
-
 # macro clock pins
 # The tree builder would give the macros a branch of their own, balanced against the registers only coarsely.
 # Their clock pins leave the net here and are hung on the register tree once it is built.
@@ -142,6 +139,221 @@ foreach clock {clk_core clk_transit} {
 # The wire from a pin buffer to the middle of the die runs up to 140 um, which left 227 ps of slew at the
 # clk_transit root, and the repair cuts only wires over 151 um by default. It is cut into segments of 60 um.
 repair_clock_nets -max_wire_length 60
+
+# branch balance
+# The builder balances gated branches against the register tree only coarsely. On the frozen RTL, at SS before
+# repair, the mean clock arrival of the 103 gated groups ranged from 425 to 560 ps against 528 ps at the ungated
+# flops, and the macros came 35 ps after those. The CSR groups that write the SRAMs were among the earliest,
+# which is why the SRAM inputs, with their 50 ps of hold, took most of the 13,537 hold buffers. Moving the clock
+# gates to earlier or later tree nets loaded those nets and made the spread worse, so early branches only get
+# delay buffers at their heads here, toward the mean arrival of the ungated flops.
+# The macros are clocked a fixed offset before that mean, which buys hold at their inputs and time on the read
+# path, and costs setup into them, where the tree stage had 518 ps to spare. Each macro's clock buffer is fed
+# from an ungated tree net of the right arrival through a buffer of its own beside that net's driver, so that
+# the long wire to the macro loads no tree net.
+set balance_tolerance 10.0
+set macro_advance 60.0
+set tap_reach [expr {60 * $dbu}]
+
+# nets below clk_core through buffers only, each with its driver
+proc ungated_nets {} {
+    set block [ord::get_db_block]
+    set found {}
+    set pending [list [$block findNet clk_core]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^BUF} [[$inst getMaster] getName]] && ![string match macro_clock_* [$inst getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend found [list $output $inst]
+                    lappend pending $output
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc branch_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+proc arrival {inst pin} {
+    return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+
+# mean arrival at the flops and macro pins below an instance's output
+proc branch_mean {inst} {
+    set total 0.0
+    set count 0
+    set pending [list [branch_output $inst]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set master [$load getMaster]
+            if {[$master isBlock] || [string match SDFH* [$master getName]]} {
+                set total [expr {$total + [arrival $load [[$iterm getMTerm] getName]]}]
+                incr count
+            } else {
+                lappend pending [branch_output $load]
+            }
+        }
+    }
+    return [expr {$count ? $total / $count : ""}]
+}
+
+# clock gates of clk_core and the macro clock buffers, each with its input pin and target offset
+proc branch_heads {} {
+    set ungated [dict create clk_core 1]
+    foreach entry [ungated_nets] {
+        dict set ungated [[lindex $entry 0] getName] 1
+    }
+    set heads {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set head [list $inst CLK 0]
+        } elseif {[string match macro_clock_buffer_* [$inst getName]]} {
+            set head [list $inst A $::macro_advance]
+        } else {
+            continue
+        }
+        # macro clock buffers hang below their feeds, which the ungated nets leave out
+        set net [[$inst findITerm [lindex $head 1]] getNet]
+        if {$net ne "NULL" && ([dict exists $ungated [$net getName]] || [lindex $head 2] > 0)
+            && [branch_mean $inst] ne ""} {
+            lappend heads $head
+        }
+    }
+    return $heads
+}
+
+proc ungated_flop_mean {} {
+    set total 0.0
+    set count 0
+    foreach entry [ungated_nets] {
+        foreach iterm [[lindex $entry 0] getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match SDFH* [[$load getMaster] getName]]} {
+                set total [expr {$total + [arrival $load CLK]}]
+                incr count
+            }
+        }
+    }
+    return [expr {$total / $count}]
+}
+
+proc branch_spread {target} {
+    set early 0.0
+    set late 0.0
+    foreach head [branch_heads] {
+        lassign $head inst pin offset
+        set error [expr {[branch_mean $inst] - ($target - $offset)}]
+        set early [expr {min($early, $error)}]
+        set late [expr {max($late, $error)}]
+    }
+    return [format "%.1f to %.1f ps" $early $late]
+}
+
+# a new buffer that drives a head pin from a given net
+proc insert_head_buffer {iterm parent master name x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+estimate_parasitics -placement
+set target [ungated_flop_mean]
+puts [format "branch balance: %d heads, target %.1f ps, branches %s off" [llength [branch_heads]] $target \
+    [branch_spread $target]]
+
+# macro feeds
+set feed_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set taps [ungated_nets]
+set feeds 0
+foreach head [branch_heads] {
+    lassign $head inst pin offset
+    if {!$offset} {
+        continue
+    }
+    set iterm [$inst findITerm $pin]
+    # the feed buffer and its longer wire are taken as 20 ps at SS
+    set wanted [expr {$target - $offset - ([branch_mean $inst] - [arrival $inst $pin]) - 20.0}]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_error 1e9
+    foreach tap $taps {
+        lassign $tap net driver
+        lassign [$driver getLocation] tap_x tap_y
+        if {abs($tap_x - $x) + abs($tap_y - $y) > $tap_reach} {
+            continue
+        }
+        set error [expr {abs([arrival $driver Y] - $wanted)}]
+        if {$error < $best_error} {
+            set best $tap
+            set best_error $error
+        }
+    }
+    if {$best ne ""} {
+        lassign $best net driver
+        lassign [$driver getLocation] tap_x tap_y
+        insert_head_buffer $iterm $net $feed_cell macro_clock_feed_$feeds $tap_x $tap_y
+        incr feeds
+    }
+}
+estimate_parasitics -placement
+puts [format "branch balance: %d macro feeds, branches %s off" $feeds [branch_spread $target]]
+
+# delay buffers at the heads of early branches
+set delay_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delays 0
+for {set pass 0} {$pass < 6} {incr pass} {
+    set added 0
+    foreach head [branch_heads] {
+        lassign $head inst pin offset
+        if {$target - $offset - [branch_mean $inst] <= $balance_tolerance} {
+            continue
+        }
+        set iterm [$inst findITerm $pin]
+        lassign [$inst getLocation] x y
+        insert_head_buffer $iterm [$iterm getNet] $delay_cell clock_balance_$delays $x $y
+        incr delays
+        incr added
+    }
+    global_connect
+    estimate_parasitics -placement
+    puts [format "branch balance pass %d: %d delay buffers, branches %s off" $pass $added [branch_spread $target]]
+    if {!$added} {
+        break
+    }
+}
+detailed_placement
+global_connect
 
 # clk_axi against clk_core
 # The AXI tree has about a hundred sinks and comes out far shorter than the core tree, while the handshake between
@@ -308,7 +520,11 @@ estimate_parasitics -placement
 stage_report 4_cts_tree
 write_db $backend/4_cts_tree.odb
 
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 100
+# Clock gate enables reached 264 ps of transition after the tree, since nothing repaired them since placement.
+# Slew and capacitance aim 20% under their limits, and setup 20 ps over, since global routing and extraction
+# both take slack away: 27.7 ps and then 17.7 ps more in route-3.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 detailed_placement
 optimize_mirroring

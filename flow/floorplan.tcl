@@ -56,21 +56,17 @@ foreach inst [$block getInsts] {
 puts "scan flops swapped: $swapped"
 
 # outline
-# The core holds the cells after the scan swap and the macros at 46%, and the die, which adds a margin for the
-# pins, has its north-south side 1.3 times the east-west side. Margin and core height are multiples of 2.16 um, where rows
-# (0.27 um) meet M4 tracks (0.048 um), so that place_macro keeps the SA row on its tracks and flush with the
-# north edge.
+# The outline is fixed at the RTL freeze, so that a new synthesis cannot move it. Its derivation is kept in the
+# floorplan section of the plan. Margin and core height are multiples of 2.16 um, where rows (0.27 um) meet M4
+# tracks (0.048 um), so that place_macro keeps the SA row on its tracks and flush with the north edge.
 lassign [cell_and_macro_area] cell_area macro_area
-set utilization 0.46
-set aspect 1.3
 set margin 2.16
 set site_width 0.054
 set row_height 0.270
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_target * $aspect) / 2.16) * 2.16}]
-set die_height [expr {$core_height + 2 * $margin}]
-set core_width [expr {round(($die_height / $aspect - 2 * $margin) / $site_width) * $site_width}]
+set core_width 170.154
+set core_height 222.480
 set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 set core_left $margin
 set core_bottom $margin
 set core_right [expr {$margin + $core_width}]
@@ -353,5 +349,25 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # The transit flops go in after the taps, which tapcell would otherwise leave out under them.
 place_band transit_stage1 $stage1 $band_left $band1_bottom $band_right $band_rows
 place_band transit_stage2 $stage2 $band_left $band2_bottom $band_right $band_rows
+
+# macro keep-outs
+# The macros' signal pins are 24 nm squares on M4 at the very edge, and the M4 obstruction starts 0.1 um inside.
+# Each pin leaves on an M4 stub to its own M5 track, so a band of 3 um along the pin edge is kept free of cells,
+# repair buffers included, for about 60 M5 tracks of fan-out. The other edges keep 1 um, since a cell pin that
+# reaches M4 there runs into the obstruction. In route-3 all four router markers lay at such edges.
+set pin_keepout 3.0
+set edge_keepout 1.0
+foreach inst [concat [dict values $ways] [dict values $outer] [dict values $inner]] {
+    set box [$inst getBBox]
+    set pins_east [expr {[$inst getOrient] eq "MY"}]
+    set west [expr {$pins_east ? $edge_keepout : $pin_keepout}]
+    set east [expr {$pins_east ? $pin_keepout : $edge_keepout}]
+    set left [expr {max([$box xMin] - round($west * $dbu), round($core_left * $dbu))}]
+    set right [expr {min([$box xMax] + round($east * $dbu), round($core_right * $dbu))}]
+    set bottom [expr {max([$box yMin] - round($edge_keepout * $dbu), round($core_bottom * $dbu))}]
+    set top [expr {min([$box yMax] + round($edge_keepout * $dbu), round($core_top * $dbu))}]
+    odb::dbBlockage_create $block $left $bottom $right $top
+}
+puts "macro keep-outs: [llength [$block getBlockages]]"
 
 write_db $out/2_floorplan.odb

@@ -8,7 +8,7 @@ OPENROAD ?= openroad -no_init -no_splash -exit
 flow_env = KIT_DIR=$(KIT_DIR) FLOW_BUILD=$(FLOW_BUILD) DESIGN_JSON=$(DESIGN_JSON) PYTHON_EXE=$(PYTHON_EXE)
 rtl_files = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
 constraints = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
-library = flow/setup.tcl
+library = flow/setup.tcl flow/wire_rc.tcl
 
 # A stage reruns only when the content of its inputs changes. Each key file holds a hash of the inputs and is
 # rewritten, with a new time, only when that hash changes, and the stage's outputs depend on the key alone.

@@ -22,6 +22,11 @@ global_placement -skip_initial_place -timing_driven -density 0.60 -pad_left 1 -p
 buffer_scan_enable
 stitch_scan_chains
 
+# port buffers
+# Every data port gets a buffer of its own at its pin, so that the chip sees one small load or driver there.
+# The clock ports get theirs with the tree.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 
