@@ -5,7 +5,10 @@ PYTHON_EXE ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit
 
-flow_env = KIT_DIR=$(KIT_DIR) FLOW_BUILD=$(FLOW_BUILD) DESIGN_JSON=$(DESIGN_JSON) PYTHON_EXE=$(PYTHON_EXE)
+PLACE_TIMING ?= on
+
+flow_env = KIT_DIR=$(KIT_DIR) FLOW_BUILD=$(FLOW_BUILD) DESIGN_JSON=$(DESIGN_JSON) PYTHON_EXE=$(PYTHON_EXE) \
+	PLACE_TIMING=$(PLACE_TIMING)
 rtl_files = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
 constraints = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 library = flow/setup.tcl flow/wire_rc.tcl
@@ -75,7 +78,9 @@ power: $(FLOW_BUILD)/2_power.odb
 
 # placement: ties, timing-driven global placement, scan stitching, repair and legalization
 $(FLOW_BUILD)/keys/place: flow/place.tcl flow/scan.tcl $(library) $(constraints) $(FLOW_BUILD)/2_power.odb always
-	$(content_key)
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out always,$^); echo "timing-driven placement $(PLACE_TIMING)"; } > $@.next
+	@cmp -s $@.next $@ && rm $@.next || mv $@.next $@
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/keys/place
 	$(call run_stage,3_place,$(flow_env) $(OPENROAD) flow/place.tcl)
