@@ -355,19 +355,53 @@ place_band transit_stage2 $stage2 $band_left $band2_bottom $band_right $band_row
 # Each pin leaves on an M4 stub to its own M5 track, so a band of 3 um along the pin edge is kept free of cells,
 # repair buffers included, for about 60 M5 tracks of fan-out. The other edges keep 1 um, since a cell pin that
 # reaches M4 there runs into the obstruction. In route-3 all four router markers lay at such edges.
+# A blockage over a tap or an end cap fails the placement check, so each keep-out is laid row by row in the
+# gaps between the fixed cells.
 set pin_keepout 3.0
 set edge_keepout 1.0
+set fixed_by_row [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend fixed_by_row [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+set keepouts 0
 foreach inst [concat [dict values $ways] [dict values $outer] [dict values $inner]] {
     set box [$inst getBBox]
     set pins_east [expr {[$inst getOrient] eq "MY"}]
     set west [expr {$pins_east ? $edge_keepout : $pin_keepout}]
     set east [expr {$pins_east ? $pin_keepout : $edge_keepout}]
-    set left [expr {max([$box xMin] - round($west * $dbu), round($core_left * $dbu))}]
-    set right [expr {min([$box xMax] + round($east * $dbu), round($core_right * $dbu))}]
-    set bottom [expr {max([$box yMin] - round($edge_keepout * $dbu), round($core_bottom * $dbu))}]
-    set top [expr {min([$box yMax] + round($edge_keepout * $dbu), round($core_top * $dbu))}]
-    odb::dbBlockage_create $block $left $bottom $right $top
+    set left [expr {[$box xMin] - round($west * $dbu)}]
+    set right [expr {[$box xMax] + round($east * $dbu)}]
+    set bottom [expr {[$box yMin] - round($edge_keepout * $dbu)}]
+    set top [expr {[$box yMax] + round($edge_keepout * $dbu)}]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] >= $top || [$row_box yMax] <= $bottom
+                || [$row_box xMax] <= $left || [$row_box xMin] >= $right} {
+            continue
+        }
+        set from [expr {max($left, [$row_box xMin])}]
+        set to [expr {min($right, [$row_box xMax])}]
+        set cells [expr {[dict exists $fixed_by_row [$row_box yMin]] ? [dict get $fixed_by_row [$row_box yMin]] : {}}]
+        foreach cell [lsort -integer -index 0 $cells] {
+            lassign $cell cell_left cell_right
+            if {$cell_right <= $from || $cell_left >= $to} {
+                continue
+            }
+            if {$cell_left > $from} {
+                odb::dbBlockage_create $block $from [$row_box yMin] $cell_left [$row_box yMax]
+                incr keepouts
+            }
+            set from [expr {max($from, $cell_right)}]
+        }
+        if {$to > $from} {
+            odb::dbBlockage_create $block $from [$row_box yMin] $to [$row_box yMax]
+            incr keepouts
+        }
+    }
 }
-puts "macro keep-outs: [llength [$block getBlockages]]"
+puts "macro keep-outs: $keepouts blockages"
 
 write_db $out/2_floorplan.odb
