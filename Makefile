@@ -7,6 +7,7 @@ ci: function mutants ci-flow early check-scripts
 
 include flow/flow.mk
 -include flow/backend.mk
+-include flow/handoff.mk
 
 # lock, design and bench on the RTL
 function:
