@@ -64,3 +64,20 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
+
+# hand-off views, as make handoff builds them from the final database
+[[rebuilt]]
+committed = "views/approved_cells.txt"
+built = "build/handoff/approved_cells.txt"
+
+[[rebuilt]]
+committed = "views/pin_order.txt"
+built = "build/handoff/pin_order.txt"
+
+[[rebuilt]]
+committed = "views/daqing_prs.lef"
+built = "build/handoff/daqing_prs.lef"
+
+[[rebuilt]]
+committed = "views/daqing_prs_*.lib"
+built = "build/handoff/daqing_prs_*.lib"
