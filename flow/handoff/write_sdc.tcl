@@ -49,7 +49,7 @@ $reader eval {
         return ""
     }
 
-    # Files of the installed tools are left out. The one helper that the project SDC takes from them,
+    # Files of the installed tools are left out. The one procedure that the project SDC takes from them,
     # at_mean_arrival, is replaced by a marker below.
     proc source {path} {
         if {[file pathtype $path] eq "absolute"} {
