@@ -4,8 +4,9 @@ Daqing-PRS design review
 The plan was reviewed against the requirements before design work. Each
 finding below has its failing case, its severity, the fix now in the plan or
 the interface document, and the bench case or run that covers it. Findings R14 to R19 came from a second reading
-of the plan, R20 and R21 from the design and the first placement, and all
-went through the same table.
+of the plan, R20 and R21 from the design and the first placement, and R22
+from a review of the clock tree's structure against the requirements and
+the plan alone. All went through the same table.
 
 Bench runs are named by their ``+test`` value. The cases of each finding are
 grouped under its name in the run's scenario in the reference model.
@@ -183,3 +184,22 @@ grouped under its name in the run's scenario in the reference model.
        spare cycles. The outer latency becomes 11 + 2 x ``PARSE_STEPS``,
        19 cycles at four steps.
      - Placement run records; every bench run checks the latency
+   * - R22
+     - Levelling the gated branches of ``clk_core`` and clocking the SRAMs
+       60 ps ahead of the registers moves every path into and out of a moved
+       branch. Paths launched by a delayed branch, such as a step's window
+       into its extracted fields, lose setup, and paths into it lose hold.
+       The SRAM lead is set at SS while the hold it serves is worst at FF,
+       and the SRAM's clock shares less of its path with its sources, so
+       more of it is derated.
+     - high
+     - Only early branches are delayed, and only to the mean arrival of the
+       ungated registers. Late branches stay as built. The ``clk_axi`` delay
+       line is built after the levelling, against the levelled registers.
+       The tree stage reports setup at SS and hold at FF before and after,
+       and hold at the SRAM inputs apart from the rest.
+     - Run cts-3: on the tree of route-3, before repair, setup at SS went
+       from -118.2 to -67.5 ps, hold TNS at FF from -107.3 to -52.6 ns, and
+       hold misses at SRAM inputs from 764 to 13. Sign-off setup and hold in
+       both modes at SS and FF, clock slew at every tree pin, and the SLVT
+       share on the routed netlist.

@@ -108,7 +108,14 @@ OpenROAD-flow-scripts where it lies (`$FLOW_HOME/platforms/asap7`).
 
     bash .ci/run
 
-This runs `make ci`: the lock, design, bench, mutant and coverage checks of
-`signoff`, then the flow through placement with its constraint, floorplan
-and cell-list checks, `signoff run --early` on the placed database, and the
-runs that show each of the project's own checks failing on a bad input.
+This runs `make ci` in three parts side by side: the lock, design and bench
+checks of `signoff`, its mutant and coverage checks, and the flow through
+placement with its constraint, floorplan and cell-list checks, followed by
+`signoff run --early` on the placed database and the runs that show each of
+the project's own checks failing on a bad input. The two sign-off runs take
+three cores each and the flow eight threads. In CI the flow places without
+its timing-driven passes (`PLACE_TIMING=off`), which take most of the
+placement stage. It judges only the constraints, taps and floorplan targets
+there, and the placement's key records the setting, so a full run never
+reuses that placement. A clean checkout of commit 6adc283 passed it in
+1,186 s, with a full placement running beside it on the same machine.
