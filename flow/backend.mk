@@ -164,17 +164,21 @@ check-backend-scripts: $(BACKEND_BUILD)/3_place.odb $(BACKEND_BUILD)/6_final.v $
 		&& echo "four-state simulation without reset fails as expected" \
 		|| { tail -5 $(BACKEND_BUILD)/logs/case_fourstate.log; exit 1; }
 
-# Everything from a clean checkout through GDS, then sign-off and the own checks. Every step runs even after
-# one fails, and the target fails at the end if any did. The checks of the final layout are not tried without
-# it, since each would start the failed stage again.
+# Everything from a clean checkout through GDS and the hand-off views, then sign-off and the own checks. Every
+# step runs even after one fails, and the target fails at the end if any did. The checks of the final layout are
+# not tried without it, since each would start the failed stage again. Sign-off holds the committed views to the
+# hand-off's build, so the views are built first.
 signoff:
 	@failed=""; final=1; \
 	$(MAKE) --no-print-directory final || { failed="$$failed final"; final=0; }; \
+	if [ $$final = 1 ]; then $(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	else echo "handoff not run: no final layout"; failed="$$failed handoff"; fi; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	for check in check-cells check-floorplan check-sdc check-scripts check-fourstate; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	for check in check-final-cells check-clock-slew check-utilization check-scan check-backend-scripts; do \
+	for check in check-final-cells check-clock-slew check-utilization check-scan check-backend-scripts \
+			check-handoff-scripts; do \
 		if [ $$final = 1 ]; then $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 		else echo "$$check not run: no final layout"; failed="$$failed $$check"; fi; \
 	done; \
