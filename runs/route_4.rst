@@ -66,8 +66,42 @@ The cell count grew by 6,797. The placement's timing-driven buffering kept
 Detailed route
 --------------
 
-Detailed routing ran alone on twelve threads::
+Detailed routing ran alone on twelve threads and converged to no violation
+at its seventh iteration, in 2 h 9 min of routing (8,238 s for the stage)
+and up to 38.0 GB. Route-3 had stopped at its twentieth iteration with four
+markers at SRAM pins after 2 h 56 min::
 
-    iteration   0      1
-    violations  28130  4543
-    minutes     35     43
+    iteration   0      1      2      3    4    5    6
+    violations  28130  4543   3219   94   7    7    0
+    minutes     35     43     32     13   2    1    3
+
+    Total wire length = 951337 um.
+    Total number of vias = 1100752.
+    [INFO ANT-0002] Found 0 net violations.
+    detailed route ends with 0 violations
+
+The first three iterations cost as much as route-3's, since the router
+starts from the same global guides over more nets. From the fourth on the
+markers cleared where route-3's had lingered at the SRAM pin rows: 94
+against 279 after iteration 3, and none left after iteration 6. The pin-edge
+keep-outs left the router room to fan the pins out on M4 and M5.
+
+The final stage extracted the routed layout and read setup at SS 6.8 ps
+worse than the global route's estimate, where route-3 had lost 17.7 ps::
+
+    6_final slow setup wns -15.6 ps tns -75.0 ps
+    6_final slow hold wns 0.0 ps tns 0.0 ps
+    6_final fast setup wns 0.0 ps tns 0.0 ps
+    6_final fast hold wns 0.0 ps tns 0.0 ps
+
+=============================== ============= =============
+Figure                          route-3       route-4
+=============================== ============= =============
+Router markers                  4             0
+Iterations                      20 (capped)   7
+Routing time                    2 h 56 min    2 h 9 min
+Wire length                     910,581 um    951,337 um
+Setup WNS at SS, flow extracted -45.4 ps      -15.6 ps
+Setup TNS at SS, flow extracted -441.5 ps     -75.0 ps
+Hold at SS and FF               met           met
+=============================== ============= =============
