@@ -101,7 +101,7 @@ Router markers                  4             0
 Iterations                      20 (capped)   7
 Routing time                    2 h 56 min    2 h 9 min
 Wire length                     910,581 um    951,337 um
-Setup WNS at SS, flow extracted -45.4 ps      -15.6 ps
-Setup TNS at SS, flow extracted -441.5 ps     -75.0 ps
+Setup WNS at SS, extracted      -45.4 ps      -15.6 ps
+Setup TNS at SS, extracted      -441.5 ps     -75.0 ps
 Hold at SS and FF               met           met
 =============================== ============= =============
