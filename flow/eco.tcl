@@ -36,6 +36,58 @@ proc net_table {} {
     return $table
 }
 
+# Global routing takes the wires off every net that repair touched, even where repair undid its move or where
+# a fenced flop got its master back. The nets that still have wires hold them through it.
+proc end_global_route_holding_wires {} {
+    set held {}
+    foreach net [$::block getNets] {
+        set wire [$net getWire]
+        if {![$net isSpecial] && $wire ne "NULL"} {
+            $wire detach
+            lappend held $net $wire
+        }
+    }
+    global_route -end_incremental
+    foreach {net wire} $held {
+        $wire attach $net
+    }
+    puts "eco nets holding their wires through global route: [expr {[llength $held] / 2}]"
+}
+
+# The router visits every tile of the die in its first two iterations, however few nets are left to route,
+# and those two take most of an ECO's time. Its iterations therefore run one at a time here. The first routes
+# the nets without wires and leaves the others in place. When it leaves 100 violations or fewer, the count
+# under which the router itself works only around markers, repair in DRC mode follows at once. Otherwise the
+# router's own two incremental iterations come first, since DRC mode over the whole die rips up old nets.
+proc eco_detailed_route {report} {
+    detailed_route -output_drc $report -droute_end_iter 20 -verbose 1 -single_step_dr
+    # size, offset, maze iterations, DRC, marker and fixed shape costs, decay, ripup (0 DRC, 3 incremental), guides
+    set incremental {{7 0 3 8 0 8 0.95 3 1} {7 -2 3 8 8 8 0.95 3 1} {7 -5 3 8 8 8 0.95 3 1}}
+    set repair {}
+    foreach {drc fixed} {8 16 16 24 32 32} {
+        foreach offset {0 -1 -2 -3 -4 -5 -6} {
+            lappend repair [list 7 $offset 8 $drc 32 $fixed 0.95 0 0]
+        }
+    }
+    set steps [lrange $incremental 0 0]
+    for {set iteration 0} {$iteration <= 20} {incr iteration} {
+        drt::step_dr {*}[lindex $steps $iteration]
+        set violations [detailed_route_num_drvs]
+        puts "eco route iteration $iteration: $violations violations"
+        if {$violations == 0} {
+            break
+        }
+        if {$iteration == 0} {
+            if {$violations > 100} {
+                set steps [concat $incremental $repair]
+            } else {
+                set steps [concat [lrange $incremental 0 0] $repair]
+            }
+        }
+    }
+    drt::step_end
+}
+
 # timing on the extracted layout
 stage_report 5_3_eco_before
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 \
@@ -168,12 +220,20 @@ if {[llength $changed] > 0 || [llength $marker_nets] > 0} {
     }
     puts "eco nets rerouted: $rerouted"
 
-    global_route -end_incremental
+    end_global_route_holding_wires
+    set unrouted 0
+    foreach net [$block getNets] {
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && $pins > 1} {
+            incr unrouted
+        }
+    }
+    puts "eco nets without wires before detailed route: $unrouted"
 
     # The router can stop with DRT-1231, a pin without an access point, on a net that the repair never touched.
     # The nets that its message names lose their wires too, and the route runs again, at most twice more.
     set attempt 0
-    while {[catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
+    while {[catch {eco_detailed_route $reports/5_3_eco_drc.rpt} message]} {
         incr attempt
         set stuck {}
         foreach token [regexp -all -inline {[^\s(){}]+} $message] {
@@ -210,7 +270,7 @@ if {[llength $changed] > 0 || [llength $marker_nets] > 0} {
     puts "eco route ends with $markers violations"
 } else {
     filler_placement $fill_masters
-    global_route -end_incremental
+    end_global_route_holding_wires
 }
 global_connect
 check_placement -verbose
