@@ -4,6 +4,30 @@ load_corners $::env(FINAL_INPUT)
 set block [ord::get_db_block]
 set reports $backend/reports
 
+# keep-out fill
+# The macro keep-outs held the fill out too, and their rows stayed empty, which cut 618 n-wells off from every
+# tap in route-4. With the blockages gone the gaps take filler cells, whose only shapes are the M1 rails that the
+# grid already draws there, so the routing stays as it is.
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+filler_placement [lsearch -all -inline -regexp [read_lines $kit/approved.txt] {^FILLER}]
+check_placement -verbose
+
+# net names
+# A net that shares an instance's name cannot stand in Verilog, where both live in one scope, and sign-off found
+# 74 such nets without parasitics in route-4. The tree stage names its SRAM feed and delay nets after their
+# buffers, so each such net takes a suffix here.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_clock
+        incr renamed
+    }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # final database and views
 # They are written before extraction, which drops the router's patches.
 global_connect
