@@ -22,16 +22,18 @@ mutants-2      bench               n/a       n/a        n/a     n/a      n/a   n
 place-4        placement           0         0          n/a     n/a      n/a   11,245     ``cts_2.rst``
 cts-2          clock tree          0         0          0       n/a      n/a   12,569     ``cts_2.rst``
 route-2        global route        -27.7     -125.4     0       0        n/a   12,596     ``route_2.rst``
-route-3        GDS, sign-off       -45.4     -441.5     -0.3    0        4     12,596     ``route_3.rst``, ``signoff.rst``
+route-3        GDS, sign-off       -45.4     -441.5     -0.3    0        4     12,596     ``route_3.rst``, ``signoff_route3.rst``
 place-5        placement           -101.4    -351.4     n/a     n/a      n/a   11,850     ``route_4.rst``
 cts-3          clock tree          -0.8      -0.8       0       n/a      n/a   13,285     ``cts_3.rst``
 route-4        global route        -8.8      -19.9      0       0        n/a   13,367     ``route_4.rst``
+route-4        GDS, sign-off       -7.5      -20.4      +9.1    0        0     13,367     ``route_4.rst``, ``signoff.rst``
 ============== =================== ========= ========== ======= ======== ===== ========== =================
 
 WNS and TNS are on ``clk_core``, the only clock that misses in any run. The
 hold figure of route-trial is at FF before hold repair; cts-1 is on place-3,
-with setup and hold read at SS and FF after repair. route-3 is read by
-``signoff run`` on the extracted layout, with hold at FF. place-5 to route-4
+with setup and hold read at SS and FF after repair. route-3 and the
+sign-off row of route-4 are read by ``signoff run`` on the extracted layout,
+with hold at FF. place-5 to route-4
 use the wire RC fitted to the extraction (``correlation.rst``), which reads
 placement's Steiner wires pessimistically. The continuous integration flow
 now places without the timing-driven passes and keeps no figure here.

@@ -143,3 +143,19 @@ has no current limits. The grid's design rules are only
 checked here by pdngen and ``check_power_grid``. The deck's verdict on the
 wider M8 and M9 spacing and on the banks' M5 straps awaits the next
 sign-off run, as does the placement check on the rows that were cut.
+
+Sign-off of route-4
+-------------------
+
+Run route-4 was built with this grid. Sign-off read a static drop of 2.00%
+on VDD and 1.87% on VSS at 124.3 mW, fed over 16 M9 pin shapes a rail,
+within 0.01 points of the estimate. Its placement, grid and DRC checks
+passed, the last on the windows it samples, and no rail runs into a macro's
+obstruction.
+
+============== ============= ============= =============
+Rail           route-3       estimate      route-4
+============== ============= ============= =============
+VDD            3.45%         2.01%         2.00%
+VSS            3.29%         1.86%         1.87%
+============== ============= ============= =============

@@ -1,120 +1,122 @@
-First whole sign-off run
-========================
+Sign-off of route-4
+===================
 
-``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=14`` ran from a clean
-checkout of commit 0b2df49 on the route-3 database, in both modes. Synthesis,
-placement, the clock tree and global routing were kept from the route-2 run
-of the same checkout, since their inputs' content had not changed. The final
-stage extracted the routed layout, wrote the database, netlist and DEF, and
-streamed the GDS in about four minutes. ``signoff run`` then took 31 minutes
-and ended in SIGNOFF FAIL, with 21 checks passed, six failed and seven not
-applicable. It wrote ``runs/signoff.csv``. The failed items are those of
-``signoff/pending``, which was written after the run. A second run of the
-six failed checks alone, with the list in place, found every one open and
-no row left over.
+``signoff run signoff/daqing_prs.toml --record`` judged the route-4 layout
+in both modes, on twelve cores, in 40 minutes. The run before it is kept in
+``signoff_route3.rst``. It ended in SIGNOFF FAIL, for three kinds of cause:
 
-=========== ========= =====================================================
-Group       Verdict   Figures
-=========== ========= =====================================================
-function    pass      bench 17 of 17, line rate 204.02 Gb/s, coverage and
-                      mutants pass, gatesim 24 of 24 on the final netlist
-logic       pass      size, equiv, rtl (9 of 36,488 points on random
-                      cycles), structure, crossings
-layout      fail      placement, macros, grid and power pass; routing has
-                      4 markers and 2 shorts, IR drop is 3.45% on VDD
-decks       fail      DRC passes on 83 of 414 windows; LVS finds 1 short
-timing      fail      setup -45.4 ps at SS, hold -0.28 ps at FF, clock
-                      slew 73.2 ps at TT, port skew 73.5 ps at SS, 934 data
-                      pins over 80 ps at SS, 23 ports without a buffer
-=========== ========= =====================================================
+- The tree stage named its new feed and delay nets after their buffers, and
+  Verilog cannot hold a net and an instance of one name in one scope. The
+  final netlist then stopped structure, crossings, equivalence, gate-level
+  simulation, RTL simulation, power and IR drop with an error, and 74 of
+  those nets had no parasitics in timing.
+- The macro keep-outs held the fill out of their rows, and 618 n-wells there
+  reached no tap (LVS).
+- Setup, data slew and the clock slew of the project's own check miss by a
+  few picoseconds.
 
-The run's figures::
+The final stage now renames every net that shares an instance's name and
+fills the keep-out rows with filler cells once routing is done
+(``flow/finish.tcl``). Neither changes a wire: the fill's only shapes are
+the M1 rails that the grid already draws there. The final stage ran again
+on the same routed database, and the checks that the two faults touched ran
+again on its result, in two runs with ``--only`` (fix and fix2 below). The
+checks of the first run that neither fault touched stand.
 
-    bench_line_rate_gbps=204.02 synth_cells=67683 die_area_um2=39571 core_area_um2=37856
-    cell_area_um2=12596 wire_length_um=9.1058e+05 power_mw=121.6 period_ns=1.111
-    setup_slack_ns=-0.045442 hold_slack_ns=-0.000277 timed_endpoints=49480
+Results
+-------
+
+=========== ========== =================================================
+Check       Run        Result
+=========== ========== =================================================
+lock        full       pass
+design      full       pass
+bench       full       pass, 17 of 17, line rate 204.02 Gb/s
+coverage    full       pass, lines 99.3%, branches 98.0%
+mutants     full       pass, 93.3% of all, 90.0% in control logic
+size        full       pass
+rebuilt     full, fix  pass, 6 of 6 views, again after the views were
+                       rebuilt from the fixed final database
+placement   fix        pass, utilization 56.9%
+macros      full       pass
+grid        full       pass
+drc         full       pass, 0 markers in the sampled windows
+corners     full       pass
+sdc         full       pass
+constrained full       pass
+exceptions  full       pass
+goals       full       pass, die area 39,570.7 um2 within the fixed outline
+structure   fix2       pass, 7 of 7
+equiv       fix2       pass, 6 of 6
+crossings   fix2       pass, 3 of 3
+gatesim     fix2       pass, 24 of 24 on the final netlist
+power       fix2       pass, 124.3 mW at the workload
+ir          fix2       pass, 2.00% on VDD and 1.87% on VSS
+clocks      full       tree built; register clock slew 35.8 ps at TT and
+                       port register skew 48.0 ps pass
+routing     full, fix  no router marker, no short, every net connected,
+                       again after the keep-out fill
+parasitics  fix        pass, every loaded net annotated
+lvs         fix        open only by its stale pending row, wells pass
+slack       fix        setup -7.5 ps at SS on 4 endpoints, TNS -20.4 ps;
+                       hold met, worst +9.1 ps at FF
+electrical  fix        3 pins over 80 ps at SS, worst 80.9 ps; port
+                       buffers pass
+=========== ========== =================================================
+
+Full means the run with ``--record``, which wrote ``runs/signoff.csv``.
+Its power figure is missing there, since power stopped on the netlist.
 
 Setup
 -----
 
-Thirty-nine ``clk_core`` endpoints miss, by 441.5 ps in all, every one in
-the parse steps. The worst path has 1,029 ps of data path, which fits the
-period, but its launch clock passes the gated ``extract_clock`` branch of
-step 2 and arrives 97 ps after the capture clock, which passes the
-``state_clock`` branch::
+Four ``clk_core`` endpoints miss, by 20.4 ps in all. The worst path runs
+from a state register of parse step 0 to an extracted register of step 1,
+with 1,016 ps of data path. Its launch clock passes step 0's
+``u_state_gate`` and arrives at 535 ps with the late derate, and its
+capture clock passes step 1's ``u_extract_gate`` and arrives at 473 ps with
+the early derate::
 
-    0.2638 ^ delaybuf_28_clk_core/Y (BUFx12_ASAP7_75t_L)
-    0.3848 ^ gen_step[2].u_step.u_extract_gate.u_cell/GCLK (ICGx1_ASAP7_75t_R)
-    0.5000 ^ gen_step[2].u_step.field[3]_reg/CLK (SDFHx4_ASAP7_75t_L)
-    ...
-    1.4394 ^ gen_step[2].u_step.u_state_gate.u_cell/GCLK (ICGx1_ASAP7_75t_R)
-    1.5136 ^ gen_step[2].u_step.state_out[140]_reg/CLK (SDFHx1_ASAP7_75t_L)
-    -0.0454   slack (VIOLATED)
+    0.4536 ^ gen_step[0].u_step.u_state_gate.u_cell/GCLK (ICGx1_ASAP7_75t_R)
+    0.5349 ^ gen_step[0].u_step.state_out[151]_reg/CLK (SDFHx1_ASAP7_75t_L)
+    1.5507   data arrival time
+    1.4892 ^ gen_step[1].u_step.u_extract_gate.u_cell/GCLK (ICGx1_ASAP7_75t_R)
+    1.5835 ^ gen_step[1].u_step.extracted[125]_reg/CLK (SDFHx2_ASAP7_75t_R)
+    -0.0075   slack (VIOLATED)
 
-The tree builder balances gated branches against each other only coarsely.
-Either the capture branch is to be delayed, or the ECO's setup repair, which
-reached +2.3 ps on the same wires, is to be routed to its end.
-
-Hold and electrical
--------------------
-
-One hold endpoint misses by 0.28 ps at FF, from ``scan_in[5]`` to a
-parse-step SI pin. Hold was repaired at global route with no margin for
-extraction. Sign-off's slew limit is the SDC's 80 ps, and it finds 934 data
-pins over it at SS, more than twice the 388 that the ECO's repair found on
-the flow's own extraction. Twenty-three AXI address inputs reach logic with no port buffer,
-since the flow buffers only the clock ports.
-
-Clocks
-------
-
-Sign-off judges clock slew at TT, where seven register clock pins are over
-50 ps, the worst 73.2 ps. The project's own check reads every pin of the
-tree at each corner and mode.
-
-Two of the 1,304 ``clk_core`` port registers are over the port skew limit
-at SS. The worst, ``u_sa_table.macro_enable[2]_reg``, is clocked 73.5 ps
-after the mean, against 55.6 ps allowed, and passes at FF.
-
-Layout
-------
-
-The four markers that detailed routing left at the SRAM pins reach sign-off
-as three routing rule errors and the M6 short, which LVS also finds. A
-second short joins VSS on M2 to the obstruction of
-``u_inner_buffer.u_bank4``, which the router does not judge. Static IR drop,
-fed only at the eight M9 pin shapes of each rail, is 3.45% on VDD and 3.29%
-on VSS at ``u_inner_buffer.u_bank1``, against 3%.
+The two branches are levelled to within 10 ps of the flop mean, so most of
+the 62 ps between them is the 5% derate on about 500 ps of insertion on
+both sides of a short common path.
 
 Own checks
 ----------
 
-``make signoff`` then ran the project's own checks on the same layout. All
-but the clock slew check passed.
+The project's own checks ran on the fixed final layout.
 
 ======================== ======== ==============================================
 Check                    Result   Figure
 ======================== ======== ==============================================
-approved cells, final    pass     0 withheld of 245,027 instances
-SLVT share, final        pass     7.0% (17,156 instances)
-clock slew, SS           fail     76.1 ps, 28 of 14,404 tree pins over 50 ps
-clock slew, TT and FF    fail     73.2 and 73.3 ps, 7 pins over
-utilization              pass     54.8% against 60%, every row filled
+approved cells, final    pass     0 withheld of 241,054 instances
+SLVT share, final        pass     7.9% (18,962 instances)
+clock slew, SS           fail     52.5 ps, 3 of 14,658 tree pins over 50 ps
+clock slew, TT and FF    fail     50.1 and 50.3 ps, 1 pin over
+utilization              pass     56.9% against 60%, every row filled
 scan shift, 12 chains    pass     0 wrong bits on every chain
 four-state reset         pass     control outputs known in all 91 cycles
 bad-input cases          pass     each check fails on its bad input
 ======================== ======== ==============================================
 
-The clock slew figures are the same in both modes. All but one of the pins
-over the limit at SS are registers and a clock gate of parse steps 2 and 3,
-the last a ``clk_transit`` leaf buffer. Their slew changes little between
-corners, so the routed leaf wires rather than their drivers set it.
+Every clock pin over 50 ps is the input of the leaf buffer
+``clkbuf_leaf_9_u_sa_table.data_clock``, the same in both modes.
 
 What was not run
 ----------------
 
-``lock`` is not applicable outside the project's home, and there is no
-``[[fault]]``, frozen database or hardened block to judge. The DRC deck ran
-on a sample of 83 windows, and 49,521 markers in 18 rules that stock blocks
-also break were not judged. The ECO stage's route has not run to its end
-(runs/route_3.rst).
+The fix runs repeated only the checks that the two faults touched. DRC,
+which ran on the layout before the keep-out fill, was not run again; the
+fill adds only filler cells, whose M1 rails lie on the grid's own. The
+clock check of the fix run had not ended when this record was written, and
+the table gives that of the full run, whose timing lacked the parasitics of
+the 74 renamed nets. ``lock`` compares with
+the locked limits, ``frozen``, ``antenna``, ``levels`` and ``faults`` had
+nothing to judge. The ECO stage did not run.

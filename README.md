@@ -12,61 +12,69 @@ approved cell list, with four parse steps.
 
 <img src="runs/layout.png" alt="final layout" width="320">
 
-The picture is the final layout of run route-3: the SA row on the north
+The picture is the final layout of run route-4: the SA row on the north
 edge, the two delay buffer blocks, the transit bands in green, flops in dark
 blue, logic in light blue and buffers in orange.
 
 ## Targets and results
 
-The block is not signed off. The frozen RTL has been taken from a clean
-checkout through detailed routing to GDS, and `signoff run` has judged it in
-both modes (runs/signoff.rst). It ended in SIGNOFF FAIL: the function and
-logic checks pass, and timing, routing, LVS and IR drop miss. Every failed
-item stands in `signoff/pending` with its figure and cause.
+The block is not signed off. The frozen RTL has been taken from synthesis
+through detailed routing to GDS in run route-4, and `signoff run` has judged
+it in both modes (runs/signoff.rst). The full run ended in SIGNOFF FAIL, and
+two faults of the final netlist and fill that it found were fixed in the
+final stage and judged again. What is still open stands in
+`signoff/pending` with its figure and cause: setup at SS misses by 7.5 ps,
+three data pins are over the slew limit by up to 0.9 ps, and the project's
+clock slew check reads 52.5 ps at SS on three tree pins.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate, back-to-back 65-byte frames | 200 Gb/s or more | 204.02 Gb/s | signoff, route-3 |
+| Line rate, back-to-back 65-byte frames | 200 Gb/s or more | 204.02 Gb/s | signoff, route-4 |
 | Outer lane latency | 23 cycles or fewer | 19 cycles | every bench run |
 | SA path | 7 cycles or fewer | 5 cycles | RTL assertion in every bench run |
-| Mutants caught, all modules | 85% of 30 | 93% (28) | signoff, route-3 |
-| Mutants caught, control logic | 70% of 20 | 90% (18) | signoff, route-3 |
-| Line and branch coverage | 90% | 99.3% and 98.0% | `signoff --only coverage` |
-| Gate-level simulation of the final netlist | passes | 24 of 24 | signoff, route-3 |
-| RTL equivalence of the final netlist | proved | 7 of 7 items, 9 of 36,488 points on random cycles | signoff, route-3 |
-| Setup at SS, `clk_core` | 0 ps | -45.4 ps, 39 endpoints, TNS -441.5 ps | signoff, route-3 |
-| Setup at SS, `clk_axi`, `clk_transit` | 0 ps | met | signoff, route-3 |
-| Hold at FF | 0 ps | -0.28 ps, one scan input | signoff, route-3 |
-| Data transition | 80 ps | 124 ps at SS, 934 pins over | signoff, route-3 |
-| Clock transition | 50 ps | 73.2 ps at TT (sign-off), 76.1 ps at SS (own check) | route-3 |
-| Port register skew, `clk_core` | 55.6 ps | 73.5 ps at SS | signoff, route-3 |
-| Routing and LVS | clean | 4 router markers, 2 shorts | signoff, route-3 |
-| DRC | clean | clean on 83 of 414 windows | signoff, route-3 |
-| Static IR drop | 3% per rail | 3.45% VDD, 3.29% VSS | signoff, route-3 |
-| Power at the workload | | 121.6 mW | signoff, route-3 |
-| Withheld cells | 0 | 0 in the final netlist | route-3 |
-| SLVT share of instances | 28% or less | 7.0% in the final netlist | route-3 |
-| Utilization at the floorplan | 46% | 46.1% | place-4 |
-| Outline | north-south 1.3 x east-west | die 174.5 x 226.8 um, core 170.2 x 222.5 um | route-3 |
+| Mutants caught, all modules | 85% of 30 | 93% (28) | signoff, route-4 |
+| Mutants caught, control logic | 70% of 20 | 90% (18) | signoff, route-4 |
+| Line and branch coverage | 90% | 99.3% and 98.0% | signoff, route-4 |
+| Gate-level simulation of the final netlist | passes | 24 of 24 | signoff fix2, route-4 |
+| RTL equivalence of the final netlist | proved | 6 of 6 items, rtl 7 of 7 | signoff fix2, route-4 |
+| Setup at SS, `clk_core` | 0 ps | -7.5 ps, 4 endpoints, TNS -20.4 ps | signoff fix, route-4 |
+| Setup at SS, `clk_axi`, `clk_transit` | 0 ps | met | signoff fix, route-4 |
+| Hold at SS and FF | 0 ps | met, worst +9.1 ps at FF | signoff, route-4 |
+| Data transition | 80 ps | 80.9 ps at SS, 3 pins over | signoff fix, route-4 |
+| Clock transition | 50 ps | 35.8 ps at register clock pins at TT (sign-off), 52.5 ps at SS on 3 tree pins (own check) | signoff, route-4 |
+| Port register skew | 55.6 ps | 48.0 ps | signoff, route-4 |
+| Routing and LVS | clean | no router marker or short; LVS clean after the keep-out fill | signoff and fix, route-4 |
+| DRC | clean | clean on the sampled windows | signoff, route-4 |
+| Static IR drop | 3% per rail | 2.00% VDD, 1.87% VSS | signoff fix2, route-4 |
+| Power at the workload | | 124.3 mW | signoff fix2, route-4 |
+| Withheld cells | 0 | 0 in the final netlist | route-4 |
+| SLVT share of instances | 28% or less | 7.9% in the final netlist | route-4 |
+| Utilization after routing | 60% or less | 56.9% | route-4 |
+| Placed standard cells | 54,600 planned | 105,828, cell area 13,367 um2 | route-4 |
+| Outline | fixed at the RTL freeze | die 174.474 x 226.800 um, core 170.154 x 222.480 um | route-4 |
+
+Placed standard cells count every cell but taps, fill and decap cells. The
+plan's budget of 54,600 counts logic, flops and about 6,500 tree, repair and
+hold buffers. The placement's timing-driven repair added 22,393 buffers and
+hold repair 11,851, which is where most of the difference lies
+(runs/route_4.rst).
 
 ## What is open
 
-- Timing, routing, LVS, IR drop and the clock checks miss, as
-  `signoff/pending` lists. The ECO stage, which repairs setup, hold and
-  slew on the extracted layout and reroutes the marker nets, legalizes its
-  changes but its detailed route, which works over the whole die again in
-  about 35 GB, has not run to its end (runs/route_3.rst). The final stage
-  takes the detailed route's database until it does.
-- Detailed routing stops at its twentieth iteration with four markers at
-  SRAM pins, after 2 h 56 min on twelve threads.
-- The placed instance count, about 90,600 with taps, is far above the
-  50,000-cell estimate (runs/synthesis.rst).
-- Four mutants of the main draw survive (two in all modules, two in control
-  logic). Three change no output that the interface document allows to be
-  seen, and one shows only on a frame below the 33-byte minimum; none is
-  proved equivalent (runs/mutants.rst).
-- The clock tree needed 13,537 hold buffers, 5.1% of cell area
-  (runs/cts_2.rst).
+- Setup at SS misses by 7.5 ps on four paths from parse step 0's state
+  registers to step 1's extracted registers, where 5% OCV on about 500 ps of
+  clock insertion leaves some 50 ps between two gated branches. The ECO
+  stage (`make eco`) now keeps the wires of the nets it does not change,
+  but it has not run on the block, and its route is still expected to take
+  30 to 40 minutes and about 35 GB (runs/eco_route.rst).
+- Three data pins are 0.1 to 0.9 ps over the 80 ps slew limit at SS, and
+  three clock tree pins over 50 ps at SS in the project's check.
+- SA ways 0 and 1 are clocked about 100 ps later than the other SRAMs,
+  since no tree net near them arrives early enough (runs/cts_3.rst).
+- The tree stage names new nets after their buffers, which the final stage
+  now repairs by renaming. The tree stage itself is to name them apart.
+- The hand-off views in `views/` are rebuilt from the route-4 final
+  database. `doc/integration.rst` still gives route-3's clock figures.
 
 ## RTL freeze
 
