@@ -26,7 +26,7 @@ route-3        GDS, sign-off       -45.4     -441.5     -0.3    0        4     1
 place-5        placement           -101.4    -351.4     n/a     n/a      n/a   11,850     ``route_4.rst``
 cts-3          clock tree          -0.8      -0.8       0       n/a      n/a   13,285     ``cts_3.rst``
 route-4        global route        -8.8      -19.9      0       0        n/a   13,367     ``route_4.rst``
-route-4        GDS, sign-off       -7.5      -20.4      +9.1    0        0     13,367     ``route_4.rst``, ``signoff.rst``
+route-4        GDS, sign-off       -7.5      -20.4      +7.1    0        0     13,367     ``route_4.rst``, ``signoff.rst``
 ============== =================== ========= ========== ======= ======== ===== ========== =================
 
 WNS and TNS are on ``clk_core``, the only clock that misses in any run. The

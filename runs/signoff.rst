@@ -52,14 +52,14 @@ crossings   fix2       pass, 3 of 3
 gatesim     fix2       pass, 24 of 24 on the final netlist
 power       fix2       pass, 124.3 mW at the workload
 ir          fix2       pass, 2.00% on VDD and 1.87% on VSS
-clocks      full       tree built; register clock slew 35.8 ps at TT and
-                       port register skew 48.0 ps pass
+clocks      full, fix  tree built; register clock slew 35.8 ps at TT and
+                       port register skew 47.8 ps pass
 routing     full, fix  no router marker, no short, every net connected,
                        again after the keep-out fill
 parasitics  fix        pass, every loaded net annotated
-lvs         fix        open only by its stale pending row, wells pass
+lvs         fix        pass, wells reach their taps
 slack       fix        setup -7.5 ps at SS on 4 endpoints, TNS -20.4 ps;
-                       hold met, worst +9.1 ps at FF
+                       hold met, worst +7.1 ps
 electrical  fix        3 pins over 80 ps at SS, worst 80.9 ps; port
                        buffers pass
 =========== ========== =================================================
@@ -112,11 +112,10 @@ Every clock pin over 50 ps is the input of the leaf buffer
 What was not run
 ----------------
 
-The fix runs repeated only the checks that the two faults touched. DRC,
-which ran on the layout before the keep-out fill, was not run again; the
-fill adds only filler cells, whose M1 rails lie on the grid's own. The
-clock check of the fix run had not ended when this record was written, and
-the table gives that of the full run, whose timing lacked the parasitics of
-the 74 renamed nets. ``lock`` compares with
-the locked limits, ``frozen``, ``antenna``, ``levels`` and ``faults`` had
-nothing to judge. The ECO stage did not run.
+The fix runs repeated only the checks that the two faults touched. DRC ran
+on the layout before the keep-out fill and was not run again, since the fill
+adds only filler cells, whose M1 rails lie on the grid's own. ``frozen``,
+``antenna``, ``levels`` and ``faults`` had nothing to judge. The ECO stage
+did not run. The hand-off views were rebuilt in parts for the rebuilt
+check, and a whole ``make signoff`` from a clean checkout has not run on
+this flow.

@@ -39,10 +39,10 @@ clock slew check reads 52.5 ps at SS on three tree pins.
 | RTL equivalence of the final netlist | proved | 6 of 6 items, rtl 7 of 7 | signoff fix2, route-4 |
 | Setup at SS, `clk_core` | 0 ps | -7.5 ps, 4 endpoints, TNS -20.4 ps | signoff fix, route-4 |
 | Setup at SS, `clk_axi`, `clk_transit` | 0 ps | met | signoff fix, route-4 |
-| Hold at SS and FF | 0 ps | met, worst +9.1 ps at FF | signoff, route-4 |
+| Hold at SS and FF | 0 ps | met, worst +7.1 ps | signoff fix, route-4 |
 | Data transition | 80 ps | 80.9 ps at SS, 3 pins over | signoff fix, route-4 |
 | Clock transition | 50 ps | 35.8 ps at register clock pins at TT (sign-off), 52.5 ps at SS on 3 tree pins (own check) | signoff, route-4 |
-| Port register skew | 55.6 ps | 48.0 ps | signoff, route-4 |
+| Port register skew | 55.6 ps | 47.8 ps | signoff fix, route-4 |
 | Routing and LVS | clean | no router marker or short; LVS clean after the keep-out fill | signoff and fix, route-4 |
 | DRC | clean | clean on the sampled windows | signoff, route-4 |
 | Static IR drop | 3% per rail | 2.00% VDD, 1.87% VSS | signoff fix2, route-4 |
