@@ -30,6 +30,9 @@ MACROS += [(f"u_outer_buffer.u_bank{b}.u_macro", f"outer_bank{b}", "fakeregfile_
 MACROS += [(f"u_inner_buffer.u_bank{b}.u_macro", f"inner_bank{b}", "fakeregfile_64x64") for b in range(5)]
 SA_WAYS = ["sa_way0", "sa_way1", "sa_way2", "sa_way3"]
 
+# the AXI slave and the registers, which the transactions form copies
+REGISTER_FILES = ["rtl/prs_axi_slave.sv", "rtl/prs_csr.sv"]
+
 # nets of each chain of the tail form that its lemmas read
 TAIL_PROBES = ["gen_step2.u_step2.state_out", "u_step3.decode_token", "u_step3.window", "u_step3.extracted", "u_step3.held_tag_fault",
                "u_step3.field", "u_step3.ethertype_position", "u_step3.ip_base", "u_step3.held_class",
@@ -108,6 +111,22 @@ MUTANTS = {
           "assign write_command = start_write & ~page_low & (word == WORD_SA_COMMAND);")],
         ("main", 97, "rtl/prs_csr.sv:145: u_csr.page_low inverted in 'start_write & page_low', "
                      "in the logic of u_csr.write_command")),
+    # the misaligned term feeds write_refused alone, read_refused having a term of its own
+    "seed-7-90": Mutant(
+        "u_axi_slave.write_refused, the misaligned address term stuck at 0", "rtl/prs_axi_slave.sv",
+        [("assign write_refused = core_reset | (axi_wstrb != 4'hF) | (axi_awaddr[1:0] != 2'b00);",
+          "assign write_refused = core_reset | (axi_wstrb != 4'hF) | 1'b0;")],
+        ("seed 7", 90, "rtl/prs_axi_slave.sv:53: 'axi_awaddr[1:0] != 2'b00' stuck at 0 in "
+                       "'core_reset | (axi_wstrb != 4'hF) | (axi_awaddr[1:0] != 2'b00)', "
+                       "in the logic of u_axi_slave.write_refused")),
+    "seed-7-90-strobe": Mutant(
+        "u_axi_slave.write_refused, the partial strobe term stuck at 0", "rtl/prs_axi_slave.sv",
+        [("assign write_refused = core_reset | (axi_wstrb != 4'hF) | (axi_awaddr[1:0] != 2'b00);",
+          "assign write_refused = core_reset | 1'b0 | (axi_awaddr[1:0] != 2'b00);")]),
+    "status-kept": Mutant(
+        "u_csr.status, an accepted SA command leaves it set", "rtl/prs_csr.sv",
+        [("                status <= ~command_issue;",
+          "                status <= status | ~command_issue;")]),
     "frozen": Mutant("none, the frozen RTL", TOP, []),
 }
 
@@ -137,9 +156,12 @@ class Proof:
 # with those of the originals. "tail" compares the frozen and the mutated parse step 2 with everything
 # after it up to the crypto engine port, on free inputs that keep the rules of walk_tail_check.sv, which
 # the "inputs" proof shows the design to keep. Its lemmas are proved in order, each with those before
-# it assumed, and the last layer compares the ports. A control passes when the engine finds a trace.
-# The longest proof comes first, since three run at a time.
+# it assumed, and the last layer compares the ports. "transactions" compares two copies of the AXI slave
+# and the registers, one with the mutant, at the level of accesses: register_transactions.sv offers each
+# access to both when both are quiet and checks that they give the same responses in the same order.
+# A control passes when the engine finds a trace. The longest proof comes first, since three run at a time.
 PROOFS = {
+    "seed-7-90": Proof("seed-7-90", "equivalent", "transactions"),
     "107": Proof("107", "equivalent", "shadow", shadow="registers"),
     "18": Proof("18", "equivalent", "design", rules=["pt_frames"], real=["inner_bank4"]),
     "24-inputs": Proof("frozen", "holds", "shadow", shadow="walk_inputs",
@@ -165,6 +187,9 @@ PROOFS = {
     "107-never": Proof("107-never", "differs", "shadow", shadow="registers"),
     "caught-97": Proof("97", "differs", "shadow", shadow="registers"),
     "seed-7-8-without-beat-rule": Proof("seed-7-8", "differs", "shadow", shadow="rx_input"),
+    "seed-7-90-same-time": Proof("seed-7-90", "differs", "transactions", lemma_parameters={"LAG_LIMIT": 0}),
+    "seed-7-90-strobe": Proof("seed-7-90-strobe", "differs", "transactions"),
+    "seed-7-90-status-kept": Proof("status-kept", "differs", "transactions"),
 }
 
 VERDICTS = {"PASS": {"equivalent": "equivalent", "holds": "holds"},
@@ -370,6 +395,16 @@ def mutated_copy(mutant, folder):
     return write(os.path.join(folder, "rtl", f"{mutant.module}_mutant.sv"), text)
 
 
+def mutant_copy(mutant, source, folder):
+    # both copies of a module pair get the _mutant name, and only the mutant's source changes
+    if source == mutant.source:
+        return mutated_copy(mutant, folder)
+    module = os.path.splitext(os.path.basename(source))[0]
+    with open(os.path.join(ROOT, source)) as handle:
+        text = re.sub(rf"\bmodule {module}\b", f"module {module}_mutant", handle.read(), count=1)
+    return write(os.path.join(folder, "rtl", f"{module}_mutant.sv"), text)
+
+
 def script(proof, folder):
     mutant = MUTANTS[proof.mutant]
     renames = [(instance, short) for instance, short, _ in MACROS]
@@ -398,6 +433,29 @@ def script(proof, folder):
         lines += [
             "design -copy-from daqing_prs_design -as daqing_prs daqing_prs",
             f"read_verilog -sv {write(os.path.join(folder, 'miter.sv'), adapter(proof, observed))}",
+        ]
+    elif proof.form == "transactions":
+        if mutant.source not in REGISTER_FILES:
+            raise RuntimeError("the transactions form takes a mutant of the AXI slave or the registers")
+        files = [os.path.join(ROOT, name) for name in ["rtl/prs_sync.sv", "rtl/prs_clock_gate.sv"] + REGISTER_FILES]
+        files += [mutant_copy(mutant, name, folder) for name in REGISTER_FILES]
+        files += [os.path.join(HERE, "clock_gate_cell.sv"), os.path.join(HERE, "register_transactions.sv")]
+        overrides = "".join(f" -G {key}={value}" for key, value in proof.lemma_parameters.items())
+        lines = [
+            f"read_slang --top register_transactions{overrides} --ignore-assertions " + " ".join(files),
+            "hierarchy -top register_transactions",
+            "proc",
+            "flatten",
+            "opt_expr -mux_undef",
+            # The reader ties a variable that nothing assigns to zero, which would leave the proof
+            # without those inputs, so the five free nets are wires and their free values are counted.
+            "setundef -undriven -anyseq w:free_*",
+            "select -assert-count 5 t:$anyseq",
+            "check -assert",
+            "memory_map",
+            "rename -top miter",
+            "design -stash miter_design",
+            "design -copy-from miter_design -as miter miter",
         ]
     else:
         if mutant.module != "prs_parse_step":
