@@ -79,8 +79,6 @@ hold repair 11,851, which is where most of the difference lies
   since no tree net near them arrives early enough (runs/cts_3.rst).
 - The tree stage names new nets after their buffers. The stages after it
   rename them before anything is extracted or written.
-- Survivor 90 of the second mutant draw is neither killed nor proved
-  (runs/mutants.rst).
 
 ## RTL freeze
 
@@ -113,7 +111,7 @@ OpenROAD-flow-scripts where it lies (`$FLOW_HOME/platforms/asap7`).
 | `make synth floorplan power place` | the flow through placement in `build/flow` |
 | `make place-report picture` | timing at SS and the layout picture |
 | `make cts route eco final` | clock tree, global and detailed route, the ECO and GDS in `build/backend` |
-| `make eco` | timing repair on the extracted routed layout, with the touched nets routed again (runs/eco_1.rst) |
+| `make eco` | threshold swaps on the extracted routed layout for clock and data slew and setup, with no new wiring (runs/eco_1.rst) |
 | `make picture-final` | the final layout picture |
 | `make handoff` | the hand-off views of the final layout in `build/handoff` (doc/integration.rst) |
 | `make update-views` | the committed views in `views/`, copied from a finished hand-off |
@@ -136,5 +134,5 @@ placement stage. It judges only the constraints, taps and floorplan targets
 there, and the placement's key records the setting, so a full run never
 reuses that placement. A clean checkout of commit 6adc283 passed it in
 1,186 s, with a full placement running beside it on the same machine.
-The proofs of the surviving mutants (`make mutant-proofs`) take about 20
-minutes on three cores and are not part of it.
+The proofs of the surviving mutants (`make mutant-proofs`) took 2,123 s on
+two cores in their last full run (runs/mutants.rst) and are not part of it.
