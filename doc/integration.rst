@@ -11,7 +11,7 @@ specified in the Daqing-PRS interface document, and the floorplan and clocking
 in the Daqing-PRS implementation plan.
 
 Figures measured on a layout are collected in the table of layout figures at
-the end, each with the run that gave it. They are those of run eco-1, the
+the end, each with the run that gave it. They are those of run route-6, the
 layout of release 1.0.
 
 Outline and pins
@@ -293,7 +293,7 @@ Total                                         306
 ============================================= ======== ===========
 
 The one-site filler stays approved. The check of the routed netlist of run
-eco-1 found no withheld instance among its 323,124, tree, hold, tie, fill
+route-6 found no withheld instance among its 323,094, tree, hold, tie, fill
 and decap cells included, and an SLVT share of 7.2%.
 
 Layout figures
@@ -316,62 +316,62 @@ from ``reports/crossing_CORNER.rpt`` of the hand-off build.
      - FF
      - Run
    * - ``clk_core`` insertion delay, mean
-     - 494.3 ps
-     - 368.8 ps
+     - 494.4 ps
+     - 368.9 ps
      - 297.9 ps
-     - eco-1
+     - route-6
    * - ``clk_core`` insertion delay, least to greatest
-     - 438.5 to 551.0 ps
-     - 329.5 to 413.5 ps
-     - 267.4 to 338.1 ps
-     - eco-1
+     - 438.2 to 549.7 ps
+     - 329.2 to 412.3 ps
+     - 267.7 to 336.3 ps
+     - route-6
    * - ``clk_core`` skew, registers and SRAMs
-     - 112.5 ps
-     - 84.0 ps
-     - 70.7 ps
-     - eco-1
+     - 111.5 ps
+     - 83.0 ps
+     - 68.6 ps
+     - route-6
    * - ``clk_core`` skew, SRAM clock pins
-     - 112.5 ps
-     - 84.0 ps
-     - 68.2 ps
-     - eco-1
+     - 111.5 ps
+     - 83.0 ps
+     - 66.8 ps
+     - route-6
    * - ``clk_axi`` insertion delay, mean
-     - 591.5 ps
-     - 414.5 ps
-     - 312.5 ps
-     - eco-1
+     - 591.7 ps
+     - 414.7 ps
+     - 312.7 ps
+     - route-6
    * - ``clk_axi`` skew
-     - 36.6 ps
-     - 29.4 ps
-     - 25.7 ps
-     - eco-1
+     - 37.4 ps
+     - 30.2 ps
+     - 26.6 ps
+     - route-6
    * - ``clk_transit`` insertion delay, mean
-     - 303.0 ps
-     - 229.9 ps
-     - 188.9 ps
-     - eco-1
+     - 303.4 ps
+     - 230.5 ps
+     - 189.7 ps
+     - route-6
    * - ``clk_transit`` skew
-     - 12.3 ps
-     - 13.3 ps
-     - 13.8 ps
-     - eco-1
+     - 11.4 ps
+     - 13.1 ps
+     - 15.0 ps
+     - route-6
    * - ``clk_axi`` at its pin against ``clk_core``, allowed window
-     - 122.2 ps before to 30.1 ps after
-     - 89.1 ps before to 40.0 ps after
-     - 40.9 ps before to 47.9 ps after
-     - eco-1
+     - 129.3 ps before to 29.7 ps after
+     - 87.1 ps before to 39.5 ps after
+     - 40.3 ps before to 47.7 ps after
+     - route-6
    * - Static IR drop, VDD and VSS
      -
      - 2.00% and 1.87%
      -
-     - eco-1
+     - route-6
    * - M9 supply straps
      - 16 of each rail, 1.6 um wide, 10.8 um apart
      -
      -
-     - eco-1
+     - route-6
    * - Scan chain lengths
      - 993 or 994 flops (chains 0 to 9), 1,024 (10), 92 (11)
      -
      -
-     - eco-1
+     - route-6

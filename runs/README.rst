@@ -28,7 +28,9 @@ cts-3          clock tree          -0.8      -0.8       0       n/a      n/a   1
 route-4        global route        -8.8      -19.9      0       0        n/a   13,367     ``route_4.rst``
 route-4        GDS, sign-off       -7.5      -20.4      +7.1    0        0     13,367     ``route_4.rst``, ``signoff_route4.rst``
 route-5        global route        -6.1      -12.1      0       0        n/a   n/a        ``release_1.0.rst``
-eco-1          ECO, GDS, sign-off  +5.8      0          +7.0    0        0     13,367     ``eco_1.rst``, ``release_1.0.rst``
+eco-1          ECO, GDS, sign-off  +5.8      0          +7.0    0        0     13,367     ``eco_1.rst``
+route-6        global route        -7.7      -17.2      0       0        n/a   13,367     ``release_1.0.rst``
+route-6        ECO, GDS, sign-off  +7.3      0          +6.9    0        0     13,367     ``release_1.0.rst``
 ============== =================== ========= ========== ======= ======== ===== ========== =================
 
 WNS and TNS are on ``clk_core``, the only clock that misses in any run. The
@@ -41,4 +43,6 @@ placement's Steiner wires pessimistically. The continuous integration flow
 now places without the timing-driven passes and keeps no figure here. route-5 rebuilt
 route-4's scripts from an empty build and was stopped at detailed routing
 for time. eco-1 is the threshold-swap ECO on route-4's routed database,
-read by ``signoff run`` as the others.
+read by ``signoff run`` as the others. route-6 is release 1.0, rebuilt from
+an empty build through its own ECO and read by ``signoff run`` in the same
+way.

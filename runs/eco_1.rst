@@ -81,7 +81,7 @@ Results
 -------
 
 The final stage and the hand-off ran on the ECO's database, and ``make
-signoff SIGNOFF_ARGS=--record`` judged it (``release_1.0.rst``)::
+signoff SIGNOFF_ARGS=--record`` judged it::
 
     PASS  electrical   19 of 19 items passed
     PASS  slack        36 of 36 items passed
@@ -112,6 +112,7 @@ halfway to its loads, which the flow's wire estimate put at about 27 ps,
 needs a route, and the route of this stage did not end. The wire can only
 be shortened by the tree stage, in a new tree and route.
 
-The stage ran once, as committed, on the route-4 database and the extraction
+The stage ran here as committed on the route-4 database and the extraction
 that its first step writes. The whole flow from an empty build, with this
-stage in it, has not been run (``release_1.0.rst``).
+stage in it, ran later as route-6, whose ECO made 101 swaps and which is
+release 1.0 (``release_1.0.rst``).

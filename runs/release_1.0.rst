@@ -1,41 +1,58 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``daqing_prs`` is the routed layout of route-4 after the
-threshold-swap ECO of run eco-1 (``eco_1.rst``). ``signoff run`` judged it
-twice: once through ``make signoff
-SIGNOFF_ARGS=--record``, which also built the hand-off views and ran the
-project's own checks, on commit 33825b1 with only this record and the
-documents changed beside it, and once with ``--release`` on commit d1f64ec,
-which adds the recorded ``runs/signoff.csv``. Both ended in SIGNOFF
-PASS in both modes. The project's own clock slew check fails on three tree
-pins and stays listed in ``signoff/pending``.
+Release 1.0 of ``daqing_prs`` is the layout of route-6, which rebuilt the
+block from an empty build folder on a clean checkout: synthesis, floorplan,
+placement, the clock tree, global and detailed routing, the threshold-swap
+ECO, GDS and the hand-off views. ``signoff run`` judged it twice: once
+through ``make signoff SIGNOFF_ARGS=--record``, which also ran the project's
+own checks, and once with ``--release``. The recording run ended in SIGNOFF
+PASS in both modes, after 58 minutes on the finished stages. The project's own clock slew check fails on two tree
+pins at SS and stays listed in ``signoff/pending``.
 
 How the runs were made
 ----------------------
 
-Both runs read the build of route-4, carried forward stage by stage. Every
-stage is keyed on the content of its inputs, and the keys of synthesis,
-floorplan, placement, the tree, global and detailed routing matched the
-committed scripts when the runs began, so those stages were not run again.
-The ECO, the final stage and the hand-off were built on those stages from
-the committed scripts. The release run used a fresh clone of d1f64ec
-with its build folder linked to the same build. Beside the
-repository, that clone has no locked limits to compare, so its ``lock``
-check is N/A. The ``make signoff`` run compared them, and they passed.
+Route-6 began as ``make signoff SIGNOFF_ARGS=--record`` in a clone of commit
+61c5ee7 whose build folder was a new, empty folder. Every stage ran from the
+committed scripts. The hand-off Liberty models of route-6 differed from the
+committed ones of eco-1 by up to 32.5 ps on port constraint arcs, so that run
+was stopped as its sign-off began, the models were committed from route-6's
+hand-off build (ed8beef), and ``make signoff SIGNOFF_ARGS=--record
+SIGNOFF_CORES=14`` was run again in the same clone at that commit. Its stage
+keys matched, so it ran only the hand-off's reports, ``signoff run`` and the
+own checks on route-6's build. The LEF, the pin order and the cell list came
+out equal to the committed ones.
 
-A rebuild from an empty build folder (route-5) was started on the scripts
-of commit 656dd9a, whose stages through detailed routing are the released
-ones, and stopped at detailed routing, since the route alone
-takes over two hours and the ECO's route attempts needed the machine's
-memory. Its placement matched route-4's within 0.4 um of wire, and its
-global route read -6.1 ps against route-4's -8.8 ps::
+An earlier rebuild, route-5, was stopped at detailed routing for time. Its
+global route read -6.1 ps after repair.
 
-    4_cts slow setup wns -0.8 ps tns -0.8 ps
-    5_global_route_repaired slow setup wns -6.1 ps tns -12.1 ps
+=============== ========== ============================================
+Stage           Time (s)   Result
+=============== ========== ============================================
+synthesis       293        67,683 cells, the same netlist as route-4
+floorplan       139        outline fixed at the RTL freeze
+placement       1,305      the same placed netlist and HPWL as route-4
+clock tree      2,256      setup -0.8 ps at SS after repair
+global route    858        setup -7.7 ps at SS after repair
+detailed route  7,325      0 violations after 11 passes, 38.2 GB peak
+ECO             230        -16.8 ps to +2.1 ps, 101 swaps
+final and GDS   255
+hand-off        1,688      the six committed views and the reports
+=============== ========== ============================================
 
-A whole ``make signoff`` from an empty build has therefore not run on the
-released scripts.
+The placed netlist of route-6 is that of route-4, and its global route
+differs only slightly (setup -7.7 ps against -8.8 ps after repair). The
+detailed route went its own way from there, and the ECO then closed
+route-6's own setup misses. Its flow-extracted report::
+
+    5_3_eco_before slow setup wns -16.8 ps tns -72.8 ps
+    eco setup pass 0: 79 swaps, worst slack 2.1 ps
+    eco cells swapped to a faster flavour: 101
+    5_3_eco_after slow setup wns 0.0 ps tns 0.0 ps
+
+Of the 101 swaps, 3 were clock buffers, 19 drivers of slow nets and 79
+cells on setup paths. Eco-1 made 92 on route-4 (``eco_1.rst``).
 
 Sign-off
 --------
@@ -52,42 +69,33 @@ size        pass
 rebuilt     pass, 6 of 6 committed views equal the hand-off's build
 placement   pass, utilization 56.9%
 macros      pass, 11 of 11
-grid        pass, 7 of 7
+grid        pass
 drc         pass, no marker
-corners     pass
+corners     pass, 11 of 11
 sdc         pass, 24 of 24
 constrained pass, 19 of 19
-exceptions  pass
+exceptions  pass, 3 of 3
 goals       pass, die area 39,570.7 um2
-structure   pass, 7 of 7
+structure   pass
 equiv       pass, 6 of 6
-crossings   pass, 3 of 3
+crossings   pass
 rtl         pass, 7 of 7
 gatesim     pass, 24 of 24 on the final netlist
 power       pass, 124.3 mW at the workload
 ir          pass, 2.00% on VDD at u_outer_buffer.u_bank0, 1.87% on VSS
-clocks      pass, register clock slew 35.8 ps at TT, port register skew
-            50.0 ps at SS against 55.6 ps
+            at u_outer_buffer.u_bank1
+clocks      pass, register clock slew 35.7 ps at TT, port register skew
+            48.6 ps at SS against 55.6 ps
 routing     pass, no router marker, no short
 parasitics  pass
-lvs         pass
-slack       pass, setup +5.8 ps at SS, hold +7.0 ps at FF
-electrical  pass, worst data slew 75.1 ps at SS
+lvs         pass, 7 of 7
+slack       pass, setup +7.3 ps at SS, hold +6.9 ps at FF and +23.8 ps at SS
+electrical  pass, worst data slew 74.4 ps at SS
 =========== =================================================================
 
 The recording run wrote ``runs/signoff.csv``. Its verdict line::
 
     SIGNOFF PASS daqing_prs: 29 passed; not applicable: frozen, antenna, levels, faults, record
-
-The release run, ``signoff run signoff/daqing_prs.toml --release -j 12``,
-passed every check that the recording run passed, the record check among
-them, which holds the main figures to ``runs/signoff.csv``::
-
-    SIGNOFF PASS daqing_prs: 29 passed; not applicable: lock, frozen, antenna, levels, faults
-
-A first release run, on commit 33825b1, failed only its record check,
-since the committed ``runs/signoff.csv`` did not yet hold the power figure
-that the recording run wrote.
 
 Own checks
 ----------
@@ -98,12 +106,12 @@ Own checks
 Check                    Result   Figure
 ======================== ======== ==============================================
 approved cells, netlists pass     synthesis, placement and final netlists
-withheld cells, final    pass     0 of 323,124 instances
-SLVT share, final        pass     7.2% (23,404 instances)
-clock slew, SS           fail     51.5 ps, 3 of 14,658 tree pins over 50 ps
-clock slew, FF           fail     50.0 ps, 1 pin over
-clock slew, TT           pass     49.6 ps
-utilization              pass     every row filled, under 60%
+withheld cells, final    pass     0 of 323,094 instances
+SLVT share, final        pass     7.2% (23,407 instances)
+clock slew, SS           fail     50.5 ps, 2 of 14,658 tree pins over 50 ps
+clock slew, TT           pass     48.5 ps
+clock slew, FF           pass     48.9 ps
+utilization              pass     56.9%, every row filled
 scan shift, 12 chains    pass     0 wrong bits on every chain
 four-state reset         pass     control outputs known in all 91 cycles
 floorplan and SDC        pass     both modes
@@ -114,10 +122,25 @@ The clock slew figures are the same in both modes. ``make signoff`` ends
 with ``make signoff: failed: check-clock-slew`` and no other failure, and the
 item stays in ``signoff/pending``.
 
+Route-6 against eco-1
+---------------------
+
+================================ =============== ===============
+Figure                           eco-1           route-6
+================================ =============== ===============
+setup at SS                      +5.8 ps         +7.3 ps
+hold at FF                       +7.0 ps         +6.9 ps
+worst data slew at SS            75.1 ps         74.4 ps
+port register skew, clk_core     50.0 ps         48.6 ps
+worst clock tree pin slew, SS    51.5 ps         50.5 ps
+placed cells                     105,828         105,830
+wire length                      951,338 um      951,063 um
+power at the workload            124.3 mW        124.3 mW
+================================ =============== ===============
+
 What was not run
 ----------------
 
 ``frozen``, ``antenna``, ``levels``, ``faults`` and ``record`` had nothing to
-judge in the recording run. DRC ran on the final GDS. The proofs of the
-surviving mutants (``mutants.rst``) ran before the ECO, on the frozen RTL,
-and do not depend on the layout.
+judge in the recording run. The proofs of the surviving mutants
+(``mutants.rst``) do not depend on the layout and were not run again here.

@@ -12,27 +12,24 @@ approved cell list, with four parse steps.
 
 <img src="runs/layout.png" alt="final layout" width="320">
 
-The picture is the final layout of run eco-1, the threshold-swap ECO on
-route-4's routed layout: the SA row on the north edge, the two delay buffer
+The picture is the final layout of run route-6, release 1.0: the SA row on the north edge, the two delay buffer
 blocks, the transit bands in green, flops in dark blue, logic in light blue
 and buffers in orange.
 
 ## Release 1.0
 
-Release 1.0 is commit d1f64ec. `signoff run` gives SIGNOFF PASS for
-`daqing_prs` in both modes, with the die-area goal, through `make signoff
-SIGNOFF_ARGS=--record` and again with `--release` (runs/release_1.0.rst).
-The layout is route-4's routed database after the ECO of run eco-1
-(runs/eco_1.rst). The project's own clock slew check still fails on three
-tree pins at SS, by 1.5 ps, and stays in `signoff/pending`. Both sign-off
-runs read route-4's stages from its build, since their inputs had not
-changed. A rebuild from an empty build has not yet run through to the end.
-The hand-off views are built by `make handoff` and listed in
-doc/integration.rst.
+Release 1.0 is the layout of run route-6, built from an empty build folder
+on a clean checkout through placement, the clock tree, routing, the
+threshold-swap ECO, GDS and the hand-off views. `signoff run` gives SIGNOFF
+PASS for `daqing_prs` in both modes, with the die-area goal, through `make
+signoff SIGNOFF_ARGS=--record` (runs/release_1.0.rst). The project's own
+clock slew check still fails on two tree pins at SS, by 0.5 ps, and stays
+in `signoff/pending`. The hand-off views are built by `make handoff` and
+listed in doc/integration.rst.
 
 ## Targets and results
 
-Every figure is from run eco-1 and the recording sign-off run of release
+Every figure is from run route-6 and the recording sign-off run of release
 1.0 unless the table says otherwise.
 
 | Target | Specification | Measured | Run |
@@ -45,19 +42,19 @@ Every figure is from run eco-1 and the recording sign-off run of release
 | Line and branch coverage | 90% | 99.3% and 98.0% | sign-off |
 | Gate-level simulation of the final netlist | passes | 24 of 24 | sign-off |
 | RTL equivalence of the final netlist | proved | 6 of 6 items, rtl 7 of 7 | sign-off |
-| Setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | +5.8 ps | sign-off |
-| Hold at SS and FF | 0 ps | +7.0 ps at FF, +24.3 ps at SS | sign-off |
-| Data transition | 80 ps | 75.1 ps at SS | sign-off |
-| Clock transition | 50 ps | 35.8 ps at register clock pins at TT (sign-off); 51.5 ps at SS on 3 tree pins (own check, open) | sign-off, own check |
-| Port register skew, `clk_core` | 55.6 ps | 50.0 ps at SS | sign-off |
+| Setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | +7.3 ps | sign-off |
+| Hold at SS and FF | 0 ps | +6.9 ps at FF, +23.8 ps at SS | sign-off |
+| Data transition | 80 ps | 74.4 ps at SS | sign-off |
+| Clock transition | 50 ps | 35.7 ps at register clock pins at TT (sign-off); 50.5 ps at SS on 2 tree pins (own check, open) | sign-off, own check |
+| Port register skew, `clk_core` | 55.6 ps | 48.6 ps at SS | sign-off |
 | Routing and LVS | clean | no router marker or short, LVS clean | sign-off |
 | DRC | clean | no marker | sign-off |
 | Static IR drop | 3% per rail | 2.00% VDD, 1.87% VSS | sign-off |
 | Power at the workload | | 124.3 mW | sign-off |
-| Withheld cells | 0 | 0 of 323,124 instances of the final netlist | own check |
+| Withheld cells | 0 | 0 of 323,094 instances of the final netlist | own check |
 | SLVT share of instances | 28% or less | 7.2% | own check |
 | Utilization after routing | 60% or less | 56.9% | sign-off |
-| Placed standard cells | 54,600 planned | 105,828, cell area 13,367 um2 | sign-off |
+| Placed standard cells | 54,600 planned | 105,830, cell area 13,367 um2 | sign-off |
 | Outline | fixed at the RTL freeze | die 174.474 x 226.800 um, core 170.154 x 222.480 um | sign-off |
 
 Placed standard cells count every cell but taps, fill and decap cells. The
@@ -68,9 +65,9 @@ hold repair 11,851, which is where most of the difference lies
 
 ## What is open
 
-- The project's clock slew check reads 51.5 ps at SS, and 50.0 ps at FF, at
-  the three far leaf buffers of `clkbuf_2_0_0_u_sa_table.data_clock`,
-  whose 60 um output wire is too resistive. Three attempts have not closed
+- The project's clock slew check reads 50.5 ps at SS at the two far leaf
+  buffers of `clkbuf_2_0_0_u_sa_table.data_clock`, whose 60 um output
+  wire is too resistive. Three attempts have not closed
   it (`signoff/pending`). A shorter wire needs a new tree and route.
 - The ECO stage changes only threshold flavours. Its form that buffered and
   moved cells could not finish its route, which stopped on pins without
