@@ -6,8 +6,8 @@ block from an empty build folder on a clean checkout: synthesis, floorplan,
 placement, the clock tree, global and detailed routing, the threshold-swap
 ECO, GDS and the hand-off views. ``signoff run`` judged it twice: once
 through ``make signoff SIGNOFF_ARGS=--record``, which also ran the project's
-own checks, and once with ``--release``. The recording run ended in SIGNOFF
-PASS in both modes, after 58 minutes on the finished stages. The project's own clock slew check fails on two tree
+own checks, and once with ``--release`` on commit b079e93. Both ended in
+SIGNOFF PASS in both modes. The project's own clock slew check fails on two tree
 pins at SS and stays listed in ``signoff/pending``.
 
 How the runs were made
@@ -96,6 +96,15 @@ electrical  pass, worst data slew 74.4 ps at SS
 The recording run wrote ``runs/signoff.csv``. Its verdict line::
 
     SIGNOFF PASS daqing_prs: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The release run, ``signoff run signoff/daqing_prs.toml --release -j 14``,
+ran on commit b079e93, which adds the recorded ``runs/signoff.csv``, in the
+same clone and on the same build. It took 37 minutes and passed every check
+that the recording run passed, and the record check, which holds the main
+figures to ``runs/signoff.csv``::
+
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS daqing_prs: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Own checks
 ----------

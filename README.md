@@ -22,7 +22,8 @@ Release 1.0 is the layout of run route-6, built from an empty build folder
 on a clean checkout through placement, the clock tree, routing, the
 threshold-swap ECO, GDS and the hand-off views. `signoff run` gives SIGNOFF
 PASS for `daqing_prs` in both modes, with the die-area goal, through `make
-signoff SIGNOFF_ARGS=--record` (runs/release_1.0.rst). The project's own
+signoff SIGNOFF_ARGS=--record` and again with `--release` on commit b079e93,
+which is release 1.0 (runs/release_1.0.rst). The project's own
 clock slew check still fails on two tree pins at SS, by 0.5 ps, and stays
 in `signoff/pending`. The hand-off views are built by `make handoff` and
 listed in doc/integration.rst.
@@ -129,7 +130,8 @@ three cores each and the flow eight threads. In CI the flow places without
 its timing-driven passes (`PLACE_TIMING=off`), which take most of the
 placement stage. It judges only the constraints, taps and floorplan targets
 there, and the placement's key records the setting, so a full run never
-reuses that placement. A clean checkout of commit 6adc283 passed it in
-1,186 s, with a full placement running beside it on the same machine.
+reuses that placement. A clean checkout of commit b079e93 passed it in
+1,340 s with an empty home folder, with the release sign-off run beside it
+on the same machine.
 The proofs of the surviving mutants (`make mutant-proofs`) took 2,123 s on
 two cores in their last full run (runs/mutants.rst) and are not part of it.
