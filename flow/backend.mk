@@ -37,6 +37,7 @@ $(BACKEND_BUILD)/keys/cts: flow/cts.tcl $(backend_library) $(BACKEND_BUILD)/3_pl
 
 $(BACKEND_BUILD)/4_cts.odb: $(BACKEND_BUILD)/keys/cts
 	$(call backend_stage,4_cts,$(backend_env) $(OPENROAD) flow/cts.tcl)
+	$(call stage_digest,4_cts,$(BACKEND_BUILD),$(BACKEND_BUILD)/4_cts_tree.odb $@)
 	@grep -E "^(crossing latency with|4_cts )" $(BACKEND_BUILD)/logs/4_cts.log
 
 cts: $(BACKEND_BUILD)/4_cts.odb
@@ -47,6 +48,7 @@ $(BACKEND_BUILD)/keys/global_route: flow/global_route.tcl $(backend_library) $(B
 
 $(BACKEND_BUILD)/5_1_grt.odb: $(BACKEND_BUILD)/keys/global_route
 	$(call backend_stage,5_1_grt,$(backend_env) $(OPENROAD) flow/global_route.tcl)
+	$(call stage_digest,5_1_grt,$(BACKEND_BUILD),$@)
 	@grep -E "^5_global_route" $(BACKEND_BUILD)/logs/5_1_grt.log
 
 # Detailed routing runs on twelve threads, the other stages on four. Its result depends on the thread count, so
@@ -56,6 +58,7 @@ $(BACKEND_BUILD)/keys/route: flow/route.tcl $(backend_library) $(BACKEND_BUILD)/
 
 $(BACKEND_BUILD)/5_route.odb: $(BACKEND_BUILD)/keys/route
 	$(call backend_stage,5_2_route,$(backend_env) $(OPENROAD) flow/route.tcl)
+	$(call stage_digest,5_2_route,$(BACKEND_BUILD),$@)
 	@grep -E "^detailed route ends" $(BACKEND_BUILD)/logs/5_2_route.log
 
 route: $(BACKEND_BUILD)/5_route.odb
@@ -67,7 +70,9 @@ $(BACKEND_BUILD)/keys/eco: flow/extract.tcl flow/eco.tcl flow/net_names.tcl $(ba
 
 $(BACKEND_BUILD)/5_3_eco.odb: $(BACKEND_BUILD)/keys/eco
 	$(call backend_stage,5_3_extract,$(backend_env) $(OPENROAD) flow/extract.tcl)
+	$(call stage_digest,5_3_extract,$(BACKEND_BUILD),$(BACKEND_BUILD)/5_route.spef)
 	$(call backend_stage,5_3_eco,$(backend_env) $(OPENROAD) flow/eco.tcl)
+	$(call stage_digest,5_3_eco,$(BACKEND_BUILD),$@)
 	@grep -E "^5_3_eco|^eco cells" $(BACKEND_BUILD)/logs/5_3_eco.log
 
 eco: $(BACKEND_BUILD)/5_3_eco.odb
@@ -81,9 +86,11 @@ $(BACKEND_BUILD)/keys/final: flow/finish.tcl flow/net_names.tcl flow/stream_gds.
 
 $(BACKEND_BUILD)/6_final.gds: $(BACKEND_BUILD)/keys/final
 	$(call backend_stage,6_final,$(backend_env) FINAL_INPUT=$(FINAL_INPUT) $(OPENROAD) flow/finish.tcl)
+	$(call stage_digest,6_final,$(BACKEND_BUILD),$(addprefix $(BACKEND_BUILD)/6_final.,odb v spef))
 	$(call backend_stage,6_final_gds,$(PYTHON_EXE) flow/stream_gds.py --def $(BACKEND_BUILD)/6_final.def \
 		--top daqing_prs --technology $(KLAYOUT_TECH) --lef $$(cat $(KIT_DIR)/lef.txt) --gds $(CELL_GDS) \
 		--black-boxes 'fakeram_256x128|fakeregfile_64x64' --out $@)
+	$(call stage_digest,6_final_gds,$(BACKEND_BUILD),$@)
 	cp $(BACKEND_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.odb
 	cp $@ $(FLOW_BUILD)/6_final.gds
 	@grep -E "^6_final " $(BACKEND_BUILD)/logs/6_final.log
@@ -177,7 +184,7 @@ signoff:
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	for check in check-final-cells check-clock-slew check-utilization check-scan check-backend-scripts \
-			check-handoff-scripts; do \
+			check-handoff-scripts check-digests; do \
 		if [ $$final = 1 ]; then $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 		else echo "$$check not run: no final layout"; failed="$$failed $$check"; fi; \
 	done; \

@@ -527,7 +527,7 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 stage_report 4_cts

@@ -11,7 +11,7 @@ flow_env = KIT_DIR=$(KIT_DIR) FLOW_BUILD=$(FLOW_BUILD) DESIGN_JSON=$(DESIGN_JSON
 	PLACE_TIMING=$(PLACE_TIMING)
 rtl_files = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
 constraints = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
-library = flow/setup.tcl flow/wire_rc.tcl
+library = flow/setup.tcl flow/mirror.tcl flow/wire_rc.tcl
 
 # A stage reruns only when the content of its inputs changes. Each key file holds a hash of the inputs and is
 # rewritten, with a new time, only when that hash changes, and the stage's outputs depend on the key alone.
@@ -19,6 +19,14 @@ define content_key
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out always,$^) > $@.next
 	@cmp -s $@.next $@ && rm $@.next || mv $@.next $@
+endef
+
+# Each stage's results get a digest that depends on neither the date nor the path of the build. It goes into the
+# stage's log and under digests/, so that two builds can be compared stage by stage without their databases.
+define stage_digest
+	@$(PYTHON_EXE) scripts/stage_digest.py $(1) $(3) --out $(2)/digests/$(1).txt >> $(2)/logs/$(1).log \
+		|| { tail -5 $(2)/logs/$(1).log; exit 1; }
+	@cat $(2)/digests/$(1).txt
 endef
 
 # run a stage, keep its log and its time in seconds
@@ -52,6 +60,7 @@ $(FLOW_BUILD)/keys/synth: flow/synth.tcl $(library) $(DESIGN_JSON) $(rtl_files) 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/keys/synth
 	@test -n "$(rtl_files)" || { echo "no RTL files listed in $(DESIGN_JSON)"; exit 1; }
 	$(call run_stage,1_synth,$(flow_env) $(YOSYS) -c flow/synth.tcl)
+	$(call stage_digest,1_synth,$(FLOW_BUILD),$@)
 	@grep -A3 "Number of cells" $(FLOW_BUILD)/synth_stat.txt | head -1
 	@grep "Chip area" $(FLOW_BUILD)/synth_stat.txt
 
@@ -63,6 +72,7 @@ $(FLOW_BUILD)/keys/floorplan: flow/floorplan.tcl $(library) $(FLOW_BUILD)/1_synt
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/keys/floorplan
 	$(call run_stage,2_floorplan,$(flow_env) $(OPENROAD) flow/floorplan.tcl)
+	$(call stage_digest,2_floorplan,$(FLOW_BUILD),$@)
 	@grep -E "^(synthesized|core|transit|scan flops)" $(FLOW_BUILD)/logs/2_floorplan.log
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -73,6 +83,7 @@ $(FLOW_BUILD)/keys/power: flow/power.tcl $(library) $(FLOW_BUILD)/2_floorplan.od
 
 $(FLOW_BUILD)/2_power.odb: $(FLOW_BUILD)/keys/power
 	$(call run_stage,2_power,$(flow_env) $(OPENROAD) flow/power.tcl)
+	$(call stage_digest,2_power,$(FLOW_BUILD),$@)
 
 power: $(FLOW_BUILD)/2_power.odb
 
@@ -84,6 +95,7 @@ $(FLOW_BUILD)/keys/place: flow/place.tcl flow/scan.tcl $(library) $(constraints)
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/keys/place
 	$(call run_stage,3_place,$(flow_env) $(OPENROAD) flow/place.tcl)
+	$(call stage_digest,3_place,$(FLOW_BUILD),$@ $(FLOW_BUILD)/3_place.v)
 	@grep "^scan chain" $(FLOW_BUILD)/logs/3_place.log
 
 place: $(FLOW_BUILD)/3_place.odb

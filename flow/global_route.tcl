@@ -31,7 +31,7 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/5_congestion_incremental.rpt
 estimate_parasitics -global_routing

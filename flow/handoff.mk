@@ -32,7 +32,7 @@ handoff_reports = $(foreach corner,$(handoff_corners),$(HANDOFF_BUILD)/clock_tre
 committed_views = approved_cells.txt pin_order.txt daqing_prs.lef \
 	$(foreach corner,$(handoff_corners),daqing_prs_$(corner).lib)
 
-.PHONY: handoff update-views check-handoff-scripts
+.PHONY: handoff update-views check-handoff-scripts digests check-digests
 
 # one OpenROAD session at a time, even under -j
 ifneq ($(filter handoff update-views check-handoff-scripts,$(MAKECMDGOALS)),)
@@ -167,6 +167,8 @@ $(HANDOFF_BUILD)/clock_tree_%.rpt: $(HANDOFF_BUILD)/keys/clock_tree_%
 handoff: $(handoff_views) $(handoff_reports)
 	@for corner in $(handoff_corners); do \
 		cat $(HANDOFF_BUILD)/clock_tree_$$corner.rpt $(HANDOFF_BUILD)/reports/crossing_$$corner.rpt; done
+	@mkdir -p $(HANDOFF_BUILD)/logs
+	$(call stage_digest,handoff,$(HANDOFF_BUILD),$(handoff_views))
 	@echo "handoff: views in $(HANDOFF_BUILD)"
 
 # The committed views are copied from a finished hand-off, and sign-off compares them with the build again.
@@ -193,3 +195,23 @@ check-handoff-scripts: $(HANDOFF_BUILD)/daqing_prs_func.sdc $(handoff_work)/port
 		test $$? -ne 0 && grep -q "SDC FAIL: 266 port slacks differ" $(HANDOFF_BUILD)/logs/case_sdc_moved.log \
 		&& echo "an SDC with the mac_ budget 20 ps off fails as expected" \
 		|| { tail -25 $(HANDOFF_BUILD)/logs/case_sdc_moved.log; exit 1; }
+
+# every stage's digests in stage order, and their comparison with the release build's
+DIGESTS ?= build/digests.txt
+RELEASE_DIGESTS ?= runs/digests.txt
+digest_files = $(foreach stage,1_synth 2_floorplan 2_power 3_place,$(FLOW_BUILD)/digests/$(stage).txt) \
+	$(foreach stage,4_cts 5_1_grt 5_2_route 5_3_extract 5_3_eco 6_final 6_final_gds,$(BACKEND_BUILD)/digests/$(stage).txt) \
+	$(HANDOFF_BUILD)/digests/handoff.txt
+
+digests:
+	@mkdir -p $(dir $(DIGESTS))
+	@cat $(digest_files) > $(DIGESTS).next && mv $(DIGESTS).next $(DIGESTS)
+	@echo "digests: $$(wc -l < $(DIGESTS)) results in $(DIGESTS)"
+
+# The comparison is run once on a copy of the build's own digests with one of them changed, which must fail it.
+check-digests: digests
+	@sed '1s/[0-9a-f]$$/x/' $(DIGESTS) > $(DIGESTS).changed
+	@$(PYTHON_EXE) scripts/compare_digests.py $(DIGESTS) $(DIGESTS).changed > $(DIGESTS).case 2>&1; \
+		test $$? -ne 0 && grep -q "DIGESTS FAIL" $(DIGESTS).case \
+		&& echo "digests with one result changed fail as expected" || { cat $(DIGESTS).case; exit 1; }
+	$(PYTHON_EXE) scripts/compare_digests.py $(DIGESTS) $(RELEASE_DIGESTS)

@@ -66,7 +66,7 @@ foreach stage {1 2} {
 }
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 write_db $out/3_place.odb

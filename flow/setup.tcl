@@ -45,3 +45,4 @@ proc load_stage {odb} {
     set_wire_parasitics
     read_sdc constraints/func.sdc
 }
+source flow/mirror.tcl

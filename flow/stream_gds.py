@@ -59,7 +59,10 @@ def main():
     if errors:
         sys.exit(f"stream_gds: {errors} errors")
 
-    result.write(arguments.out)
+    # no timestamps, so that the same layout always streams to the same bytes
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    result.write(arguments.out, save_options)
     print(f"wrote {arguments.out}: {sum(1 for _ in result.each_cell())} cells")
 
 
