@@ -263,25 +263,47 @@ a synchronizer's first stage. Every clock gate is an ICG cell behind
 Cell budget
 -----------
 
+``PARSE_STEPS`` is set within 4 to 6 so that the first synthesis, plus a line
+of 6,500 tree, repair and hold buffers, comes nearest 50,000 placed cells.
+The first synthesis of the full RTL gave 72,621 cells at five steps and
+59,737 at four, so the block has four steps. The budget below is that
+synthesis with its buffer line. The flop line is the per-unit estimate at
+five steps, which the synthesis at four steps stays under.
+
 ============================================= ======== =======
-Unit                                          Cells    Flops
+Line                                          Cells    Flops
 ============================================= ======== =======
-Input stage, L2 front, window                 3,000    1,300
-Parse steps, 5 at about 5,500                 27,500   5,250
-Key unit and SA table logic                   3,000    1,100
-Range marker                                  3,000    500
-Inner lane                                    4,000    1,200
-Delay buffer control, two                     1,000    300
-AXI slave, registers, parse table, counters   5,000    2,500
-Transit stages and repeaters                  1,600    1,024
-Clock tree, repair and hold buffers           6,500
-Total                                         54,600   13,174
+First synthesis at four steps                 59,737   10,655
+Tree, repair and hold buffers                 6,500
+Total                                         66,237   13,174
 ============================================= ======== =======
 
-The last line counts about five hold buffers on each of the 1,332 macro
+The buffer line counts about five hold buffers on each of the 1,332 macro
 inputs, whose views hold them to 50 ps of hold at every corner, plus the
-``scan_en`` and clock fan-out. ``PARSE_STEPS`` is set within 4 to 6 so that
-the first synthesis plus that line comes nearest 50,000 placed cells.
+``scan_en`` and clock fan-out.
+
+Measured since
+~~~~~~~~~~~~~~
+
+The ``mac_`` port register and the extract-cycle decode of the parse steps
+took the synthesis to 66,937 cells and 11,053 flops. The layout then grew
+far past the buffer line, mostly by the placement's timing repair, which
+buffers the wide matchers and byte rotators for slew, and by hold buffers.
+The placed standard cells of the release 1.0 layout (route-6), by the
+names the flow gives them, are below.
+
+============================================= ========
+Placed standard cells, release 1.0            Cells
+============================================= ========
+Logic from synthesis                          50,999
+Flops and clock gates                         11,153
+Tie cells, one a load                         726
+Placement repair and port buffers             24,214
+Clock tree buffers                            1,654
+Hold buffers                                  11,851
+Long-wire, slew and other repair buffers      5,233
+Total                                         105,830
+============================================= ========
 
 RTL freeze
 ----------

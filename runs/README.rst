@@ -31,6 +31,9 @@ route-5        global route        -6.1      -12.1      0       0        n/a   n
 eco-1          ECO, GDS, sign-off  +5.8      0          +7.0    0        0     13,367     ``eco_1.rst``
 route-6        global route        -7.7      -17.2      0       0        n/a   13,367     ``release_1.0.rst``
 route-6        ECO, GDS, sign-off  +7.3      0          +6.9    0        0     13,367     ``release_1.0.rst``
+repeat         stage reruns        n/a       n/a        n/a     n/a      n/a   n/a        ``repeat.rst``
+rebuild-1      global route        -39.9     -320.4     0       0        n/a   n/a        ``repeat.rst``
+rebuild-1      ECO, GDS            +11.3     0          0       0        0     n/a        ``repeat.rst``
 ============== =================== ========= ========== ======= ======== ===== ========== =================
 
 WNS and TNS are on ``clk_core``, the only clock that misses in any run. The
@@ -45,4 +48,6 @@ route-4's scripts from an empty build and was stopped at detailed routing
 for time. eco-1 is the threshold-swap ECO on route-4's routed database,
 read by ``signoff run`` as the others. route-6 is release 1.0, rebuilt from
 an empty build through its own ECO and read by ``signoff run`` in the same
-way.
+way. repeat ran stages again from route-6's databases to find the one that did
+not repeat. rebuild-1 is the first rebuild with the fix, from an empty
+build; its ECO row is the flow's own extracted figure.

@@ -131,6 +131,40 @@ The clock slew figures are the same in both modes. ``make signoff`` ends
 with ``make signoff: failed: check-clock-slew`` and no other failure, and the
 item stays in ``signoff/pending``.
 
+Worst paths
+-----------
+
+The worst setup path at SS runs inside parse step 1, from the held class
+register through 27 cells of the state update to its state register. Both
+ends hang on gated branches of the step's own clock gates. The lines below
+are from sign-off's report of the recording run, times in ns::
+
+    Startpoint: gen_step[1].u_step.held_class[1]_reg (clk_core)
+    Endpoint: gen_step[1].u_step.state_out[145]_reg (clk_core)
+      0.5381 ^ gen_step[1].u_step.held_class[1]_reg/CLK (SDFHx4_ASAP7_75t_L)
+      1.5258 v gen_step[1].u_step.state_out[145]_reg/D (SDFHx2_ASAP7_75t_R)
+      1.5642 ^ gen_step[1].u_step.state_out[145]_reg/CLK (SDFHx2_ASAP7_75t_R)
+     -0.0300   clock uncertainty
+      0.0195   clock reconvergence pessimism
+     -0.0205   library setup time
+      1.5332   data required time
+      0.0073   slack (MET)
+
+The worst hold path at FF runs from the inner lane's SA index register to a
+write data pin of inner delay buffer bank 4, through an inverter and one
+buffer. The macro's 50 ps hold time sets it::
+
+    Startpoint: u_inner_lane.in_sa_index[9]_reg (clk_core)
+    Endpoint: u_inner_buffer.u_bank4.u_macro (clk_core)
+      0.2789 ^ u_inner_lane.in_sa_index[9]_reg/CLK (SDFHx2_ASAP7_75t_R)
+      0.3527 v u_inner_buffer.u_bank4.u_macro/wdata_in[20] (fakeregfile_64x64)
+      0.2967 ^ u_inner_buffer.u_bank4.u_macro/wclk (fakeregfile_64x64)
+      0.0080   clock uncertainty
+     -0.0089   clock reconvergence pessimism
+      0.0500   library hold time
+      0.3457   data required time
+      0.0069   slack (MET)
+
 Route-6 against eco-1
 ---------------------
 
@@ -146,6 +180,19 @@ placed cells                     105,828         105,830
 wire length                      951,338 um      951,063 um
 power at the workload            124.3 mW        124.3 mW
 ================================ =============== ===============
+
+Rebuilding release 1.0
+----------------------
+
+Release 1.0 does not rebuild to itself. ``make signoff SIGNOFF_CORES=14``
+on a clean checkout of c544f1d with an empty build came to a layout whose
+three Liberty models differ from the committed ones in 3,270 to 3,645
+entries, so ``rebuilt`` passed 3 of 6 items and the run ended in SIGNOFF
+FAIL. Every other check of ``signoff run`` passed on that layout, and the
+record check held all 16 figures within 2%. The ``rebuilt`` pass above holds
+only for route-6's own build, whose models were committed after it was
+built. The step that did not repeat is the mirroring of cells in placement,
+the tree stage and global route (``repeat.rst``).
 
 What was not run
 ----------------
