@@ -33,7 +33,7 @@ route-6        global route        -7.7      -17.2      0       0        n/a   1
 route-6        ECO, GDS, sign-off  +7.3      0          +6.9    0        0     13,367     ``release_1.0.rst``
 repeat         stage reruns        n/a       n/a        n/a     n/a      n/a   n/a        ``repeat.rst``
 rebuild-1      global route        -39.9     -320.4     0       0        n/a   n/a        ``repeat.rst``
-rebuild-1      ECO, GDS            +11.3     0          0       0        0     n/a        ``repeat.rst``
+rebuild-1      ECO, GDS, sign-off  +15.7     0          +2.5    0        0     13,418     ``repeat.rst``
 ============== =================== ========= ========== ======= ======== ===== ========== =================
 
 WNS and TNS are on ``clk_core``, the only clock that misses in any run. The
@@ -50,4 +50,4 @@ read by ``signoff run`` as the others. route-6 is release 1.0, rebuilt from
 an empty build through its own ECO and read by ``signoff run`` in the same
 way. repeat ran stages again from route-6's databases to find the one that did
 not repeat. rebuild-1 is the first rebuild with the fix, from an empty
-build; its ECO row is the flow's own extracted figure.
+build, read by ``signoff run`` with the views of route-6 committed.

@@ -136,3 +136,46 @@ clock buffers to faster flavours, and the stage's figures closed::
     eco setup pass 0: 163 swaps, worst slack 11.3 ps
     eco setup pass 1: 0 swaps, worst slack 11.3 ps
     eco cells swapped to a faster flavour: 183
+
+``signoff run`` on rebuild-1, with the views of route-6 still committed,
+ended as it must::
+
+    FAIL  rebuilt      3 of 6 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF FAIL daqing_prs (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+
+Every other check passed, and the record check held rebuild-1's main
+figures within 2% of release 1.0's. Its views are now the committed ones,
+and its digests are ``digests.txt``.
+
+================================ =============== ===============
+Figure                           route-6         rebuild-1
+================================ =============== ===============
+setup at SS                      +7.3 ps         +15.7 ps
+hold at FF                       +6.9 ps         +2.5 ps
+hold at SS                       +23.8 ps        +13.2 ps
+worst data slew at SS            74.4 ps         75.1 ps
+register clock slew at TT        35.7 ps         48.9 ps
+port register skew, clk_core     48.6 ps         46.9 ps
+placed cells                     105,830         106,506
+cell area                        13,367 um2      13,418 um2
+wire length                      951,063 um      954,260 um
+IR drop, VDD and VSS             2.00%, 1.87%    2.00%, 1.87%
+power at the workload            124.3 mW        124.4 mW
+================================ =============== ===============
+
+The worst setup path is route-6's, from parse step 1's held class register
+to its state register. The worst hold path at FF again ends on a write
+data pin of inner delay buffer bank 4, now from ``in_sa_index[13]``, with
+2.5 ps to spare. The register clock slew at TT is the worst pin of
+``gen_step[2].u_step.field[6]_reg`` at 48.9 ps, 1.1 ps under the limit,
+where route-6 read 35.7 ps.
+
+What was not run
+----------------
+
+The router was run twice on one global route database only through its
+first two passes: the first run took 28,309 and then 4,464 violations, and
+the second could not run beside the rebuild's own route in 48 GB, so it was
+stopped. The router's repeat is shown only once a second rebuild from an
+empty build has gone through it, and that rebuild has not been run.

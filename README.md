@@ -34,8 +34,9 @@ differ from the committed ones, so it ends in SIGNOFF FAIL on `rebuilt`.
 The mirroring step of placement, the tree stage and global route visited
 cells in an order that changed from run to run (runs/repeat.rst). The flow
 now mirrors cells in a fixed order and logs a digest of every stage's
-results. Rebuild-1, the first rebuild with it, routed clean and closed
-setup in its ECO. The views in `views/` and the digests in
+results. Rebuild-1, the first rebuild with it, passed every check of
+`signoff run` but `rebuilt`, which held it to route-6's views (setup +15.7
+ps at SS, hold +2.5 ps at FF, runs/repeat.rst). The views in `views/` and the digests in
 `runs/digests.txt` are now rebuild-1's, and release 1.0's views stay at
 b079e93. Release 1.0.1 is signed off once a second rebuild from an empty
 build gives the same digests and views and passes `make signoff`.
