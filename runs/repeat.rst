@@ -171,6 +171,17 @@ data pin of inner delay buffer bank 4, now from ``in_sa_index[13]``, with
 ``gen_step[2].u_step.field[6]_reg`` at 48.9 ps, 1.1 ps under the limit,
 where route-6 read 35.7 ps.
 
+The own checks of ``make signoff`` passed on rebuild-1 but two. The clock
+slew check read 54.3 ps at SS on four tree pins (``signoff/pending``), and
+the digest comparison had no committed digests to compare with at 802199d.
+Every bad-input case failed as it must, the digest comparison's included::
+
+    utilization 57.0% against a limit of 60%, 0 empty sites in 0 of 2801 rows
+    SCAN PASS: every chain shifts its pattern to scan_out
+    clock slew func slow: 14644 pins, worst 54.3 ps at gen_step\[2\].u_step.field\[6\]_reg/CLK, 4 over 50 ps, 0 without a slew
+    digests with one result changed fail as expected
+    make signoff: failed: signoff check-clock-slew check-digests
+
 What was not run
 ----------------
 

@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import sys
 
 
 def read_digests(path):
     digests = {}
+    if not os.path.isfile(path):
+        sys.exit(f"DIGESTS FAIL: {path} is missing")
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.strip()

@@ -79,10 +79,15 @@ most of the difference lies (doc/plan.rst, Cell budget).
 
 ## What is open
 
-- The project's clock slew check reads 50.5 ps at SS at the two far leaf
-  buffers of `clkbuf_2_0_0_u_sa_table.data_clock`, whose 60 um output
-  wire is too resistive. Three attempts have not closed
-  it (`signoff/pending`). A shorter wire needs a new tree and route.
+- The project's clock slew check reads 50.5 ps at SS on release 1.0's
+  two far leaf buffers of `clkbuf_2_0_0_u_sa_table.data_clock`, and 54.3
+  ps on four pins in rebuild-1, two of them flops of parse step 2 at the
+  far end of a leaf net. Three attempts have not closed it
+  (`signoff/pending`). Shorter leaf wires need a new tree and route.
+- Release 1.0.1 needs a second rebuild from an empty build on a clean
+  checkout, which must give rebuild-1's digests and views and pass `make
+  signoff`, and then `signoff run --release` on the recorded commit. The
+  router's repeat is not shown until then.
 - The ECO stage changes only threshold flavours. Its form that buffered and
   moved cells could not finish its route, which stopped on pins without
   access points (runs/eco_1.rst).
