@@ -150,8 +150,8 @@ three cores each and the flow eight threads. In CI the flow places without
 its timing-driven passes (`PLACE_TIMING=off`), which take most of the
 placement stage. It judges only the constraints, taps and floorplan targets
 there, and the placement's key records the setting, so a full run never
-reuses that placement. A clean checkout of commit b079e93 passed it in
-1,340 s with an empty home folder, with the release sign-off run beside it
-on the same machine.
+reuses that placement. A clean checkout of commit 802199d, the commit of the
+fixed mirroring and the stage digests, passed it in 1,633 s with an empty
+home folder, beside rebuild-1's extraction and hand-off.
 The proofs of the surviving mutants (`make mutant-proofs`) took 2,123 s on
 two cores in their last full run (runs/mutants.rst) and are not part of it.
