@@ -11,8 +11,8 @@ specified in the Daqing-PRS interface document, and the floorplan and clocking
 in the Daqing-PRS implementation plan.
 
 Figures measured on a layout are collected in the table of layout figures at
-the end, each with the run that gave it. They are those of run route-6, the
-layout of release 1.0.
+the end, each with the run that gave it. They are those of rebuild-2, the
+layout of release 1.0.1.
 
 Outline and pins
 ----------------
@@ -293,8 +293,8 @@ Total                                         306
 ============================================= ======== ===========
 
 The one-site filler stays approved. The check of the routed netlist of run
-route-6 found no withheld instance among its 323,094, tree, hold, tie, fill
-and decap cells included, and an SLVT share of 7.2%.
+rebuild-2 found no withheld instance among its 323,491, tree, hold, tie,
+fill and decap cells included, and an SLVT share of 7.3%.
 
 Layout figures
 --------------
@@ -316,62 +316,62 @@ from ``reports/crossing_CORNER.rpt`` of the hand-off build.
      - FF
      - Run
    * - ``clk_core`` insertion delay, mean
-     - 494.4 ps
-     - 368.9 ps
-     - 297.9 ps
-     - route-6
+     - 490.5 ps
+     - 366.4 ps
+     - 296.3 ps
+     - rebuild-2
    * - ``clk_core`` insertion delay, least to greatest
-     - 438.2 to 549.7 ps
-     - 329.2 to 412.3 ps
-     - 267.7 to 336.3 ps
-     - route-6
+     - 432.5 to 533.5 ps
+     - 324.6 to 406.7 ps
+     - 263.2 to 334.6 ps
+     - rebuild-2
    * - ``clk_core`` skew, registers and SRAMs
-     - 111.5 ps
-     - 83.0 ps
-     - 68.6 ps
-     - route-6
+     - 101.0 ps
+     - 82.1 ps
+     - 71.4 ps
+     - rebuild-2
    * - ``clk_core`` skew, SRAM clock pins
-     - 111.5 ps
-     - 83.0 ps
-     - 66.8 ps
-     - route-6
+     - 99.4 ps
+     - 75.8 ps
+     - 62.6 ps
+     - rebuild-2
    * - ``clk_axi`` insertion delay, mean
-     - 591.7 ps
-     - 414.7 ps
-     - 312.7 ps
-     - route-6
+     - 592.5 ps
+     - 415.5 ps
+     - 313.6 ps
+     - rebuild-2
    * - ``clk_axi`` skew
-     - 37.4 ps
-     - 30.2 ps
-     - 26.6 ps
-     - route-6
+     - 58.9 ps
+     - 47.6 ps
+     - 41.4 ps
+     - rebuild-2
    * - ``clk_transit`` insertion delay, mean
-     - 303.4 ps
-     - 230.5 ps
-     - 189.7 ps
-     - route-6
+     - 302.5 ps
+     - 229.7 ps
+     - 189.0 ps
+     - rebuild-2
    * - ``clk_transit`` skew
-     - 11.4 ps
-     - 13.1 ps
-     - 15.0 ps
-     - route-6
+     - 13.7 ps
+     - 16.2 ps
+     - 17.9 ps
+     - rebuild-2
    * - ``clk_axi`` at its pin against ``clk_core``, allowed window
-     - 129.3 ps before to 29.7 ps after
-     - 87.1 ps before to 39.5 ps after
-     - 40.3 ps before to 47.7 ps after
-     - route-6
+     - 126.6 ps before to 28.9 ps after
+     - 87.0 ps before to 39.6 ps after
+     - 36.6 ps before to 47.3 ps after
+     - rebuild-2
    * - Static IR drop, VDD and VSS
      -
      - 2.00% and 1.87%
      -
-     - route-6
+     - rebuild-2
    * - M9 supply straps
      - 16 of each rail, 1.6 um wide, 10.8 um apart
      -
      -
-     - route-6
+     - rebuild-2
    * - Scan chain lengths
      - 993 or 994 flops (chains 0 to 9), 1,024 (10), 92 (11)
      -
      -
-     - route-6
+     - rebuild-2

@@ -34,6 +34,8 @@ route-6        ECO, GDS, sign-off  +7.3      0          +6.9    0        0     1
 repeat         stage reruns        n/a       n/a        n/a     n/a      n/a   n/a        ``repeat.rst``
 rebuild-1      global route        -39.9     -320.4     0       0        n/a   n/a        ``repeat.rst``
 rebuild-1      ECO, GDS, sign-off  +15.7     0          +2.5    0        0     13,418     ``repeat.rst``
+rebuild-2      global route        -39.9     -320.4     0       0        n/a   n/a        ``release_1.0.1.rst``
+rebuild-2      ECO, GDS, sign-off  +15.7     0          +2.5    0        0     13,418     ``release_1.0.1.rst``
 ============== =================== ========= ========== ======= ======== ===== ========== =================
 
 WNS and TNS are on ``clk_core``, the only clock that misses in any run. The
@@ -51,3 +53,6 @@ an empty build through its own ECO and read by ``signoff run`` in the same
 way. repeat ran stages again from route-6's databases to find the one that did
 not repeat. rebuild-1 is the first rebuild with the fix, from an empty
 build, read by ``signoff run`` with the views of route-6 committed.
+rebuild-2 is release 1.0.1, the second rebuild from an empty build, which
+repeated rebuild-1 at every stage and was read by ``signoff run`` with
+rebuild-1's views committed.

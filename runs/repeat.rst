@@ -182,11 +182,20 @@ Every bad-input case failed as it must, the digest comparison's included::
     digests with one result changed fail as expected
     make signoff: failed: signoff check-clock-slew check-digests
 
+The second rebuild
+------------------
+
+Rebuild-2 ran the same way on a clean checkout of 0fb6c41, whose stage
+inputs are those of 802199d, with rebuild-1's views and digests committed.
+Its digests equalled rebuild-1's at every stage, detailed routing and the
+hand-off included, and ``signoff run`` passed it, ``rebuilt`` too. The
+router's first pass, for one, ended on the same 28,557 violations in both.
+Rebuild-2 is release 1.0.1 (``release_1.0.1.rst``).
+
 What was not run
 ----------------
 
 The router was run twice on one global route database only through its
-first two passes: the first run took 28,309 and then 4,464 violations, and
-the second could not run beside the rebuild's own route in 48 GB, so it was
-stopped. The router's repeat is shown only once a second rebuild from an
-empty build has gone through it, and that rebuild has not been run.
+first two passes, since the second run could not share 48 GB with
+rebuild-1's own route, and that test was stopped. Rebuild-2 has since
+shown the router's repeat over the whole stage.

@@ -12,39 +12,39 @@ approved cell list, with four parse steps.
 
 <img src="runs/layout.png" alt="final layout" width="320">
 
-The picture is the final layout of run route-6, release 1.0: the SA row on the north edge, the two delay buffer
-blocks, the transit bands in green, flops in dark blue, logic in light blue
-and buffers in orange.
+The picture is the final layout of release 1.0.1: the SA row on the north
+edge, the two delay buffer blocks, the transit bands in green, flops in dark
+blue, logic in light blue and buffers in orange.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is the layout of run route-6, built from an empty build folder
-on a clean checkout through placement, the clock tree, routing, the
-threshold-swap ECO, GDS and the hand-off views. `signoff run` gives SIGNOFF
-PASS for `daqing_prs` in both modes, with the die-area goal, through `make
-signoff SIGNOFF_ARGS=--record` and again with `--release` on commit b079e93,
-which is release 1.0 (runs/release_1.0.rst). The project's own
-clock slew check still fails on two tree pins at SS, by 0.5 ps, and stays
-in `signoff/pending`. The hand-off views are built by `make handoff` and
-listed in doc/integration.rst.
+Release 1.0.1 is the layout that the committed scripts build from an empty
+build folder on a clean checkout, through placement, the clock tree,
+routing, the threshold-swap ECO, GDS and the hand-off views. Two such
+rebuilds, one after the other in new build folders, gave equal digests at
+every stage and equal views. Rebuild-1 ran on commit 802199d and took 5 h 56
+min from an empty build to the end of `make signoff`. Rebuild-2 ran on
+commit 0fb6c41, whose stage inputs are the same, and took 5 h 25 min.
+`signoff run` gives SIGNOFF PASS for `daqing_prs` in both modes, with the
+die-area goal, on the second rebuild through `make signoff
+SIGNOFF_ARGS=--record` and again with `--release` on commit 44336b8, which
+is release 1.0.1 (runs/release_1.0.1.rst). The
+project's own clock slew check still fails on four tree pins at SS and
+stays in `signoff/pending`. The hand-off views are built by `make handoff`,
+committed in `views/` and listed in doc/integration.rst.
 
-Release 1.0 does not rebuild from its commit. `make signoff` on a clean
-checkout with an empty build comes to a layout whose three Liberty models
-differ from the committed ones, so it ends in SIGNOFF FAIL on `rebuilt`.
-The mirroring step of placement, the tree stage and global route visited
-cells in an order that changed from run to run (runs/repeat.rst). The flow
-now mirrors cells in a fixed order and logs a digest of every stage's
-results. Rebuild-1, the first rebuild with it, passed every check of
-`signoff run` but `rebuilt`, which held it to route-6's views (setup +15.7
-ps at SS, hold +2.5 ps at FF, runs/repeat.rst). The views in `views/` and the digests in
-`runs/digests.txt` are now rebuild-1's, and release 1.0's views stay at
-b079e93. Release 1.0.1 is signed off once a second rebuild from an empty
-build gives the same digests and views and passes `make signoff`.
+Release 1.0 (run route-6, commit b079e93) does not rebuild from its commit.
+Its mirroring step visited cells in an order that changed from run to run,
+so a clean rebuild came to Liberty models that differ from the ones
+committed then, and `make signoff` ended in SIGNOFF FAIL on `rebuilt`
+(runs/repeat.rst). The flow now mirrors cells in a fixed order and logs a
+digest of every stage's results, and `make check-digests` holds a build to
+release 1.0.1's digests in `runs/digests.txt`.
 
 ## Targets and results
 
-Every figure is from run route-6 and the recording sign-off run of release
-1.0 unless the table says otherwise.
+Every figure is from the recording sign-off run of release 1.0.1, on the
+second rebuild, unless the table says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -56,38 +56,37 @@ Every figure is from run route-6 and the recording sign-off run of release
 | Line and branch coverage | 90% | 99.3% and 98.0% | sign-off |
 | Gate-level simulation of the final netlist | passes | 24 of 24 | sign-off |
 | RTL equivalence of the final netlist | proved | 6 of 6 items, rtl 7 of 7 | sign-off |
-| Setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | +7.3 ps | sign-off |
-| Hold at SS and FF | 0 ps | +6.9 ps at FF, +23.8 ps at SS | sign-off |
-| Data transition | 80 ps | 74.4 ps at SS | sign-off |
-| Clock transition | 50 ps | 35.7 ps at register clock pins at TT (sign-off); 50.5 ps at SS on 2 tree pins (own check, open) | sign-off, own check |
-| Port register skew, `clk_core` | 55.6 ps | 48.6 ps at SS | sign-off |
+| Setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | +15.7 ps | sign-off |
+| Hold at SS and FF | 0 ps | +2.5 ps at FF, +13.2 ps at SS | sign-off |
+| Data transition | 80 ps | 75.1 ps at SS | sign-off |
+| Clock transition | 50 ps | 48.9 ps at register clock pins at TT (sign-off); 54.3 ps at SS on 4 tree pins (own check, open) | sign-off, own check |
+| Port register skew, `clk_core` | 55.6 ps | 46.9 ps at SS | sign-off |
 | Routing and LVS | clean | no router marker or short, LVS clean | sign-off |
 | DRC | clean | no marker | sign-off |
 | Static IR drop | 3% per rail | 2.00% VDD, 1.87% VSS | sign-off |
-| Power at the workload | | 124.3 mW | sign-off |
-| Withheld cells | 0 | 0 of 323,094 instances of the final netlist | own check |
-| SLVT share of instances | 28% or less | 7.2% | own check |
-| Utilization after routing | 60% or less | 56.9% | sign-off |
-| Placed standard cells | 66,237 planned at four parse steps | 105,830, cell area 13,367 um2 | sign-off |
+| Power at the workload | | 124.4 mW | sign-off |
+| Withheld cells | 0 | 0 of 323,491 instances of the final netlist | own check |
+| SLVT share of instances | 28% or less | 7.3% | own check |
+| Utilization after routing | 60% or less | 57.0% | sign-off |
+| Placed standard cells | 66,237 planned at four parse steps | 106,506, cell area 13,418 um2 | sign-off |
 | Outline | fixed at the RTL freeze | die 174.474 x 226.800 um, core 170.154 x 222.480 um | sign-off |
 
 Placed standard cells count every cell but taps, fill and decap cells. The
 plan's budget is the first synthesis at four parse steps, 59,737 cells, with
-a line of 6,500 tree, repair and hold buffers. The placement's timing repair
-and port buffers added 24,214 cells and hold repair 11,851, which is where
-most of the difference lies (doc/plan.rst, Cell budget).
+a line of 6,500 tree, repair and hold buffers. In release 1.0 the placement's
+timing repair and port buffers added 24,214 cells and hold repair 11,851,
+which is where most of the difference lies (doc/plan.rst, Cell budget).
 
 ## What is open
 
-- The project's clock slew check reads 50.5 ps at SS on release 1.0's
-  two far leaf buffers of `clkbuf_2_0_0_u_sa_table.data_clock`, and 54.3
-  ps on four pins in rebuild-1, two of them flops of parse step 2 at the
-  far end of a leaf net. Three attempts have not closed it
-  (`signoff/pending`). Shorter leaf wires need a new tree and route.
-- Release 1.0.1 needs a second rebuild from an empty build on a clean
-  checkout, which must give rebuild-1's digests and views and pass `make
-  signoff`, and then `signoff run --release` on the recorded commit. The
-  router's repeat is not shown until then.
+- The project's clock slew check reads 54.3 ps at SS on four tree pins,
+  and 50.9 ps at TT and 50.5 ps at FF on one. Two of the pins are flops of
+  parse step 2 at the far end of a leaf net, and two are the far leaf
+  buffers of `clkbuf_2_0_0_u_sa_table.data_clock`, which release 1.0 read
+  at 50.5 ps. Three attempts have not closed it (`signoff/pending`).
+  Shorter leaf wires need a new tree and route.
+- Hold at FF has 2.5 ps to spare on the write data pins of the inner delay
+  buffer's banks, against 6.9 ps in release 1.0.
 - The ECO stage changes only threshold flavours. Its form that buffered and
   moved cells could not finish its route, which stopped on pins without
   access points (runs/eco_1.rst).
@@ -150,8 +149,8 @@ three cores each and the flow eight threads. In CI the flow places without
 its timing-driven passes (`PLACE_TIMING=off`), which take most of the
 placement stage. It judges only the constraints, taps and floorplan targets
 there, and the placement's key records the setting, so a full run never
-reuses that placement. A clean checkout of commit 802199d, the commit of the
-fixed mirroring and the stage digests, passed it in 1,633 s with an empty
-home folder, beside rebuild-1's extraction and hand-off.
+reuses that placement. A clean checkout of commit 0fb6c41, the commit that
+rebuild-2 was built from, passed it in 1,110 s with an empty home folder, at
+low priority beside rebuild-2's placement.
 The proofs of the surviving mutants (`make mutant-proofs`) took 2,123 s on
 two cores in their last full run (runs/mutants.rst) and are not part of it.
