@@ -43,6 +43,8 @@ cts-5          clock tree          0         0          0       n/a      n/a   n
 cts-5b         clock tree          0         0          0       n/a      n/a   n/a        ``cts_4.rst``
 route-7        global route        -27.2     -63.0      0       0        n/a   n/a        ``cts_4.rst``
 route-7b       global route        -20.3     -25.2      0       0        n/a   n/a        ``cts_4.rst``
+rebuild-3      global route        -31.1     -82.4      0       0        n/a   n/a        ``route_7.rst``
+route-7        ECO, GDS, sign-off  +6.4      0          +5.5    0        0     13,055     ``route_7.rst``
 ============== =================== ========= ========== ======= ======== ===== ========== =================
 
 WNS and TNS are on ``clk_core``, the only clock that misses in any run. The
@@ -67,4 +69,8 @@ rebuild-2's placement. place-6 took the timing-driven repair buffers out and
 missed setup after the tree stage's repair. place-7 keeps them and sizes
 drivers first, and cts-5 and cts-5b are its tree stage with and without the
 input port lead, read after repair with their own estimate. route-7 and
-route-7b are their global routes, after that stage's repair.
+route-7b are their global routes, after that stage's repair. rebuild-3 is
+a clean build of the flow committed after them, stopped after its global
+route. The second route-7 row is its global route database taken through
+detailed routing, the ECO and the final layout, and read by ``signoff
+run``, which failed it on the port register skew of ``clk_core``.

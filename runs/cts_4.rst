@@ -222,8 +222,8 @@ Open
   reasons given under Tree trials.
 - Setup at SS after global route, -27.2 ps, is left to the ECO stage, as
   in release 1.0.1.
-- Neither run was routed in detail, so no figure here is a sign-off
-  figure, and clock transition and power were not read.
+- No figure here is a sign-off figure. Route-7 was later taken through
+  detailed routing and sign-off (``route_7.rst``).
 
 The layout of route-7 after global routing is ``route_7.png``, drawn by
 ``flow/picture.tcl`` and ``flow/picture.py``, in the colors of the README's

@@ -47,30 +47,39 @@ SRAMs 130 ps and the input port registers 40 ps ahead of the register mean
 through measured feeds, cuts long clock wires with strong buffers, routes
 the clock trunk with a wider spacing, and takes its repair margins from a
 correlation with the extraction of release 1.0.1 (runs/correlation_2.rst,
-runs/place_6.rst, runs/cts_4.rst). The new flow has run through global
-routing only (runs route-7 and route-7b). No layout of it is detail-routed, signed off or
-recorded, so
-`make signoff` on `main` does not yet give a release, and its
-`check-digests` fails against the digests of release 1.0.1 from the
-placement on, as it must.
+runs/place_6.rst, runs/cts_4.rst).
+
+Run route-7 took this flow through detailed routing, the ECO and the final
+layout, and `signoff run` read it (runs/route_7.rst). It did not sign off.
+Its `clk_core` port registers at SS spread 56.8 ps from the register mean,
+against a bound of 55.55 ps, because the input port registers are fed 40
+ps ahead. The project's clock slew check still reads 50.3 ps at SS and
+50.4 ps at FF on the four inputs of one net's BUFx12 loads. Its detailed
+route took 4 h 12 min, twice as long as release 1.0.1's, so a clean build
+of this flow with its sign-off takes about nine hours. `make signoff` on
+`main` therefore does not give a release yet, and its `check-digests`
+fails against the digests of release 1.0.1 from the placement on, as it
+must.
 
 | Target of release 1.1 | Release 1.0.1 | Best so far | Run |
 |---|---|---|---|
-| Hold buffers, 4,000 or fewer | 12,529 | 7,343 after global route | route-7 |
-| Placed standard cells, 88,000 or fewer | 106,506 | 101,254 after global route | route-7 |
-| Setup at SS after global route, before the ECO | -39.9 ps | -27.2 ps | route-7 |
-| SRAM clock pins within 20 ps of their aim | about 100 ps late on SA ways 0 and 1 | 14.8 ps on the tree stage's estimate | cts-5 |
-| `clk_core` mean insertion at SS, 350 ps or less | 490.5 ps | 532.9 ps on the tree stage's estimate, against 534.8 for release 1.0.1 | cts-5 |
-| `clk_core` register skew at SS, 60 ps or less | 92.3 ps | 119.1 ps on the tree stage's estimate, against 94.2 | cts-5 |
-| Clock tree pin transition, 50 ps or less | 54.3 ps at SS | not measured on a routed layout | |
-| Standard-cell power, 24 mW or less | 28.0 mW in release 1.0 | not measured | |
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL on `clk_core` port register skew at SS, 56.8 ps against 55.55 | route-7 |
+| Setup at SS, hold at SS and FF | +15.7, +13.2 and +2.5 ps | +6.4, +14.7 and +5.5 ps | route-7 |
+| Hold buffers, 4,000 or fewer | 12,529 | 7,343 | route-7 |
+| Placed standard cells, 88,000 or fewer | 106,506 | 101,254 | route-7 |
+| SRAM clock pins within 20 ps of their aim | up to 99.4 ps apart | within 14.5 ps at SS | route-7 |
+| `clk_core` mean insertion at SS, 350 ps or less | 490.6 ps over registers | 485.0 ps | route-7 |
+| `clk_core` register skew at SS, 60 ps or less | 92.3 ps | 101.7 ps | route-7 |
+| Clock tree pin transition, 50 ps or less | 54.3 ps at SS | 50.3 ps at SS, 48.6 at TT, 50.4 at FF | route-7 |
+| Standard-cell power, 24 mW or less | 28.2 mW | 28.5 mW | route-7 |
 
-The tree-stage figures are estimates before routing, and sign-off figures
-come only from a routed layout. The insertion delay and skew targets are
-not met by any tree tried so far. The builder pads every branch to its
-deepest one, the window gates of the parse steps, and the trials that
-changed its buffers, its clustering or its balancing did not lower that
-(runs/cts_4.rst).
+Every figure in the table is read on the extracted final layout, by
+`signoff run` or by the project's scripts. The insertion delay and skew
+targets are not met by any tree tried so far. The builder pads every
+branch to its deepest one, the window gates of the parse steps, and the
+trials that changed its buffers, its clustering or its balancing did not
+lower that (runs/cts_4.rst). The power target is not met either, since
+the hold buffers that went drew little and the clock network draws more.
 
 Release 1.0 (run route-6, commit b079e93) does not rebuild from its commit.
 Its mirroring step visited cells in an order that changed from run to run,
