@@ -62,17 +62,34 @@ after  12 more passes, 15 min,      2 more passes, 9 min,
 whole  8,558 s                      15,141 s
 ====== ============================ ============================
 
-The CPU time of the first pass, 12.2 hours against 5.9, shows that the
-router did twice the work, not that it waited for the machine. The global
-routes use the same wire length (1,115,064 um against 1,116,900) and the
-same layers within one point of usage. The difference that is known is the
-trunk rule: the tree stage puts ``clock_trunk`` on 676 clock nets with 2,531
-pins, where release 1.0.1 had the builder's own rule on 252 nets with 851
-pins. That the rule is the cause was not tested, since a test is a detailed
-route of its own.
-
 The route ran beside rebuild-3's tree and global route stages, on four
-threads, and one continuous integration run at low priority.
+threads, and one continuous integration run at low priority. The CPU time
+of the first pass, 12.2 hours against 5.9, shows that the router did twice
+the work, not that it waited for the machine. The global
+routes use the same wire length (1,115,064 um against 1,116,900) and the
+same layers within one point of usage. The one known difference is the
+clock wire rules: 679 clock nets with 2,531 pins carry one, 676 of them the
+tree stage's ``clock_trunk``, where release 1.0.1 had the builder's own
+rule on 252 nets with 851 pins.
+
+To test that, a probe ran the router's first pass once more on route-7's
+global route database, with the rule taken off every clock net, the
+builder's included, on the same twelve threads and an otherwise idle
+machine:
+
+=============================== ============= =========== ==============
+First pass                      Release 1.0.1 route-7     route-7, no
+                                                          clock rule
+=============================== ============= =========== ==============
+Nets with a non-default rule    252           679         0
+Elapsed                         31 min 21 s   65 min 53 s 21 min 1 s
+CPU time                        5.9 h         12.2 h      3.8 h
+Violations left                 28,557        31,912      26,356
+=============================== ============= =========== ==============
+
+The clock rules set the router's work. Without any, the first pass needs
+a third of route-7's CPU time and two thirds of release 1.0.1's, so the
+trunk rule on 676 nets is what doubled the route.
 
 ECO and final layout
 --------------------
@@ -253,8 +270,10 @@ Open
   or bounds each port leaf's aim by the port skew limit less a margin.
 - Clock slew. One net of sixteen BUFx12 loads is 0.3 to 0.4 ps over at SS
   and FF. The tree stage must give such a net fewer or smaller loads.
-- Run time. The detailed route took 4 h 12 min. Whether the trunk rule on
-  676 nets causes the doubling was not tested. The global route stage
+- Run time. The detailed route took 4 h 12 min, and the trunk rule on 676
+  nets is what doubled it. The rule belongs on the few long nets from the
+  clock pin to the gates and macro rows, not on every net that drives
+  only buffers and clock gates. The global route stage
   spends most of its 63 minutes in hold repair under incremental routing
   (``cts_4.rst``). A clean build of this flow, with its hand-off views and
   sign-off, takes about nine hours, longer than one working session of

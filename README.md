@@ -55,8 +55,9 @@ Its `clk_core` port registers at SS spread 56.8 ps from the register mean,
 against a bound of 55.55 ps, because the input port registers are fed 40
 ps ahead. The project's clock slew check still reads 50.3 ps at SS and
 50.4 ps at FF on the four inputs of one net's BUFx12 loads. Its detailed
-route took 4 h 12 min, twice as long as release 1.0.1's, so a clean build
-of this flow with its sign-off takes about nine hours. `make signoff` on
+route took 4 h 12 min, twice as long as release 1.0.1's, because of the
+trunk rule on 676 clock nets, so a clean build of this flow with its
+sign-off takes about nine hours. `make signoff` on
 `main` therefore does not give a release yet, and its `check-digests`
 fails against the digests of release 1.0.1 from the placement on, as it
 must.
