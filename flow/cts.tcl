@@ -319,7 +319,9 @@ puts [format "branch balance: %d heads, target %.1f ps, branches %s off" [llengt
 # a port's data after the mean needs that much delay on the port's path, and release 1.0.1 carried 3,804 hold
 # buffers on paths from input ports. A leaf net whose flops are mostly input port registers is therefore fed
 # ahead of the target by a lead, as the macros are, which costs those registers setup from their ports only.
-set ::port_lead 40.0
+# The lead is 30 ps, since at 40 ps route-7 spread its port registers 56.8 ps from the mean at SS, against the
+# port skew limit of 55.55 ps.
+set ::port_lead 30.0
 proc input_port_register {inst} {
     set net [[$inst findITerm D] getNet]
     while {$net ne "NULL"} {
@@ -735,12 +737,87 @@ for {set pass 0} {$pass < 3} {incr pass} {
         break
     }
 }
+
+# split roots
+# A BUFx24 with twelve or more loads cannot be made stronger, and in route-7 one with sixteen BUFx12 loads over
+# 11 by 30 um left 50.3 ps at them at SS. It gets a twin on its input net, and each takes the loads on one side
+# of the middle of the net's longer side, with both buffers at the centre of their loads.
+proc load_centre {entries} {
+    set x 0
+    set y 0
+    foreach entry $entries {
+        incr x [lindex $entry 1]
+        incr y [lindex $entry 2]
+    }
+    return [list [expr {$x / [llength $entries]}] [expr {$y / [llength $entries]}]]
+}
+set splits 0
+foreach net [clock_tree_nets] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ne "BUFx24_ASAP7_75t_L" || [llength $loads] < 12} {
+        continue
+    }
+    set box [$net getTermBBox]
+    set loads [lsort -integer -index [expr {[$box dx] >= [$box dy] ? 1 : 2}] $loads]
+    set half [expr {[llength $loads] / 2}]
+    set kept [lrange $loads 0 [expr {$half - 1}]]
+    set moved [lrange $loads $half end]
+    set twin [odb::dbInst_create $block [$driver getMaster] clock_split_$splits]
+    set twin_net [odb::dbNet_create $block clock_split_$splits]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach entry $moved {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    $twin setLocation {*}[load_centre $moved]
+    $twin setPlacementStatus PLACED
+    $driver setLocation {*}[load_centre $kept]
+    incr splits
+}
+global_connect
+puts "clock roots split: $splits"
+
+# clock gates
+# Synthesis gives every clock gate an ICGx1. One that drives a BUFx16f or BUFx24 root, or a wire over 10 um,
+# becomes an ICGx3. In route-7 an ICGx1 drove a BUFx24 root at 42 ps of routed transition, which left 50.3 ps
+# at that root's 16 loads at SS. The loop above misses such a gate: after the builder, the session reads 37 ps
+# at its output, as if its clock input were ideal, where a new session with propagated clocks reads 43 ps.
+set gates_sized 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set box [$net getTermBBox]
+    set long [expr {[$box dx] + [$box dy] > 10 * $dbu}]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ($long || [regexp {^BUFx(16f|24)_} [[[$iterm getInst] getMaster] getName]])} {
+            replace_cell [get_cells [$inst getName]] ICGx3_ASAP7_75t_R
+            incr gates_sized
+            break
+        }
+    }
+}
+puts "clock gates made ICGx3: $gates_sized"
 detailed_placement
 
 # trunk rule
-# Every clock net that drives only buffers and clock gates is routed at the minimum width with twice the minimum
-# spacing on M4 to M7, a free track on each side. The layers allow no width between the minimum and five
-# times it. Leaf nets, which reach the flops and macro pins, keep the default rule.
+# Every clock net that drives only buffers and clock gates over more than 60 um is routed at the minimum width
+# with twice the minimum spacing on M4 to M7, a free track on each side. The layers allow no width between the
+# minimum and five times it. Leaf nets, which reach the flops and macro pins, and short nets keep the default
+# rule. On all 676 nets above the leaves, the rule doubled the detailed route's time in route-7.
 create_ndr -name clock_trunk \
     -width {M1 0.018 M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032 M8 0.04 M9 0.04} \
     -spacing {M1 0.018 M2 0.018 M3 0.018 M4 0.048 M5 0.048 M6 0.064 M7 0.064 M8 0.04 M9 0.04}
@@ -753,7 +830,9 @@ foreach net [clock_tree_nets] {
             set leaf 1
         }
     }
-    if {!$leaf && [llength [$net getBTerms]] == 0} {
+    set box [$net getTermBBox]
+    set span [expr {([$box dx] + [$box dy]) / double($dbu)}]
+    if {!$leaf && [llength [$net getBTerms]] == 0 && $span > 60.0} {
         assign_ndr -ndr clock_trunk -net [$net getName]
         incr trunk_nets
     }

@@ -45,6 +45,10 @@ route-7        global route        -27.2     -63.0      0       0        n/a   n
 route-7b       global route        -20.3     -25.2      0       0        n/a   n/a        ``cts_4.rst``
 rebuild-3      global route        -31.1     -82.4      0       0        n/a   n/a        ``route_7.rst``
 route-7        ECO, GDS, sign-off  +6.4      0          +5.5    0        0     13,055     ``route_7.rst``
+cts-6          clock tree          0         0          0       n/a      n/a   n/a        ``cts_6.rst``
+route-8        global route        -28.6     -64.6      0       0        n/a   n/a        ``cts_6.rst``
+cts-7          clock tree          0         0          0       n/a      n/a   n/a        ``cts_6.rst``
+cts-8          clock tree          0         0          0       n/a      n/a   n/a        ``cts_6.rst``
 ============== =================== ========= ========== ======= ======== ===== ========== =================
 
 WNS and TNS are on ``clk_core``, the only clock that misses in any run. The

@@ -10,8 +10,8 @@ KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "a
 
 # The flow's tools name every cell they add. A name is matched by the first rule that fits, in this order.
 CAUSES = [
-    ("tree", r"(clkbuf_|delaybuf_|clock_feed_|clock_relay_|clock_balance_|macro_clock_|axi_delay|clk_\w+_port_buffer"
-             r"|clk_core_trunk|clknet_)"),
+    ("tree", r"(clkbuf_|delaybuf_|clock_feed_|clock_relay_|clock_balance_|clock_split_|macro_clock_|axi_delay"
+             r"|clk_\w+_port_buffer|clk_core_trunk|clknet_)"),
     ("hold", r"hold\d+$"),
     ("port", r"(input|output)\d+$"),
     ("scan enable", r"scan_enable_buffer_\d+$"),

@@ -52,15 +52,22 @@ runs/place_6.rst, runs/cts_4.rst).
 Run route-7 took this flow through detailed routing, the ECO and the final
 layout, and `signoff run` read it (runs/route_7.rst). It did not sign off.
 Its `clk_core` port registers at SS spread 56.8 ps from the register mean,
-against a bound of 55.55 ps, because the input port registers are fed 40
-ps ahead. The project's clock slew check still reads 50.3 ps at SS and
-50.4 ps at FF on the four inputs of one net's BUFx12 loads. Its detailed
-route took 4 h 12 min, twice as long as release 1.0.1's, because of the
-trunk rule on 676 clock nets, so a clean build of this flow with its
-sign-off takes about nine hours. `make signoff` on
-`main` therefore does not give a release yet, and its `check-digests`
-fails against the digests of release 1.0.1 from the placement on, as it
-must.
+against a bound of 55.55 ps, because the input port registers were fed 40
+ps ahead. The project's clock slew check read 50.3 ps at SS and 50.4 ps at
+FF on the four inputs of one net's BUFx12 loads. Its detailed route took 4
+h 12 min, twice as long as release 1.0.1's, because of the trunk rule on
+676 clock nets, so a clean build of that flow with its sign-off takes about
+nine hours.
+
+The tree stage on `main` now feeds the input port registers 30 ps ahead,
+puts the trunk rule only on the 23 clock nets above the leaves that span
+more than 60 um, sizes the clock gates that drive strong roots to ICGx3,
+and splits each BUFx24 root with twelve or more loads between two drivers
+(runs/cts_6.rst, runs cts-6 to cts-8). These changes have been read at the
+tree stage and, for cts-6, at global route, but not yet on a routed
+layout. `make signoff` on `main` therefore does not give a release yet,
+and its `check-digests` fails against the digests of release 1.0.1 from
+the placement on, as it must.
 
 | Target of release 1.1 | Release 1.0.1 | Best so far | Run |
 |---|---|---|---|
