@@ -49,6 +49,8 @@ cts-6          clock tree          0         0          0       n/a      n/a   n
 route-8        global route        -28.6     -64.6      0       0        n/a   n/a        ``cts_6.rst``
 cts-7          clock tree          0         0          0       n/a      n/a   n/a        ``cts_6.rst``
 cts-8          clock tree          0         0          0       n/a      n/a   n/a        ``cts_6.rst``
+route-9        global route        -23.3     -46.7      0       0        n/a   n/a        ``cts_6.rst``
+route-10       global route        -30.1     -76.5      0       0        n/a   n/a        ``cts_6.rst``
 ============== =================== ========= ========== ======= ======== ===== ========== =================
 
 WNS and TNS are on ``clk_core``, the only clock that misses in any run. The

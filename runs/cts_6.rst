@@ -74,32 +74,33 @@ layout.
 Global route
 ------------
 
-Route-8 is the global route of cts-6, by ``flow/global_route.tcl`` at four
-threads. It routed without overflow and repaired hold to the stage's 17 ps
-margin::
+Route-8, route-9 and route-10 are the global routes of cts-6, cts-7 and
+cts-8, by ``flow/global_route.tcl`` at four threads. Each routed without
+overflow and repaired hold to the stage's 17 ps margin. Route-10 logged::
 
-    5_global_route slow setup wns -1.5 ps tns -1.5 ps
-    5_global_route fast hold wns -5.5 ps tns -36.5 ps
-    [INFO RSZ-0046] Found 4378 endpoints with hold violations.
-    [INFO RSZ-0032] Inserted 4357 hold buffers.
-    5_global_route_repaired slow setup wns -28.6 ps tns -64.6 ps
+    5_global_route slow setup wns 0.0 ps tns 0.0 ps
+    5_global_route fast hold wns -7.2 ps tns -52.6 ps
+    [INFO RSZ-0046] Found 4365 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4331 hold buffers.
+    5_global_route_repaired slow setup wns -30.1 ps tns -76.5 ps
     5_global_route_repaired fast hold wns 0.0 ps tns 0.0 ps
 
-=============================== ============= ========== ==========
-Figure after global route       Release 1.0.1 route-7    route-8
-=============================== ============= ========== ==========
-Tree stage                                    cts-5      cts-6
-Overflow                        0             0          0
-Setup WNS at SS after repair    -39.9 ps      -27.2 ps   -28.6 ps
-Setup TNS at SS after repair    -320.4 ps     -63.0 ps   -64.6 ps
-Hold endpoints repaired         841           4,351      4,378
-Hold buffers inserted           n/a           4,261      4,357
-Wire length                     1,116,900 um  1,115,064  1,114,138
-Stage time                      n/a           3,772 s    3,079 s
-=============================== ============= ========== ==========
+=============================== ============= ========== ========== ========== ==========
+Figure after global route       Release 1.0.1 route-7    route-8    route-9    route-10
+=============================== ============= ========== ========== ========== ==========
+Tree stage                                    cts-5      cts-6      cts-7      cts-8
+Overflow                        0             0          0          0          0
+Setup WNS at SS after repair    -39.9 ps      -27.2 ps   -28.6 ps   -23.3 ps   -30.1 ps
+Setup TNS at SS after repair    -320.4 ps     -63.0 ps   -64.6 ps   -46.7 ps   -76.5 ps
+Hold endpoints repaired         841           4,351      4,378      4,347      4,365
+Hold buffers inserted           n/a           4,261      4,357      4,341      4,331
+Wire length                     1,116,900 um  1,115,064  1,114,138  1,114,100  1,114,206
+Stage time                      n/a           3,772 s    3,079 s    2,940 s    3,218 s
+=============================== ============= ========== ========== ========== ==========
 
-Against route-7, cts-6 and route-8 together inserted 156 more hold
-buffers, 60 at the tree stage and 96 here, and left setup within 1.4 ps.
-The shorter port lead asks for more hold delay on paths from input ports,
-which is the likely cause, though the paths were not sorted by start. Route-8 was not
-routed further, since cts-7 and cts-8 change the tree again.
+Against route-7, the three runs inserted 60 to 68 more hold buffers at the
+tree stage and 70 to 96 more here, and left setup within 4 ps of it before
+the ECO, which in route-7 recovered 33 ps by threshold swaps. The shorter
+port lead asks for more hold delay on paths from input ports, which is the
+likely cause, though the paths were not sorted by start. Route-10, the
+global route of the committed flow, went on to detailed routing.
