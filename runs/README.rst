@@ -51,6 +51,7 @@ cts-7          clock tree          0         0          0       n/a      n/a   n
 cts-8          clock tree          0         0          0       n/a      n/a   n/a        ``cts_6.rst``
 route-9        global route        -23.3     -46.7      0       0        n/a   n/a        ``cts_6.rst``
 route-10       global route        -30.1     -76.5      0       0        n/a   n/a        ``cts_6.rst``
+route-10       ECO, GDS            0         0          0       0        n/a   n/a        ``route_10.rst``
 ============== =================== ========= ========== ======= ======== ===== ========== =================
 
 WNS and TNS are on ``clk_core``, the only clock that misses in any run. The
@@ -79,4 +80,8 @@ route-7b are their global routes, after that stage's repair. rebuild-3 is
 a clean build of the flow committed after them, stopped after its global
 route. The second route-7 row is its global route database taken through
 detailed routing, the ECO and the final layout, and read by ``signoff
-run``, which failed it on the port register skew of ``clk_core``.
+run``, which failed it on the port register skew of ``clk_core``. cts-6 to
+cts-8 and route-8 to route-10 are the tree stages that followed and their
+global routes. The second route-10 row gives the ECO stage's own figures on
+the extraction of the routed layout, since ``signoff run`` had not read it
+when it was recorded.

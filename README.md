@@ -63,11 +63,14 @@ The tree stage on `main` now feeds the input port registers 30 ps ahead,
 puts the trunk rule only on the 23 clock nets above the leaves that span
 more than 60 um, sizes the clock gates that drive strong roots to ICGx3,
 and splits each BUFx24 root with twelve or more loads between two drivers
-(runs/cts_6.rst, runs cts-6 to cts-8). These changes have been read at the
-tree stage and, for cts-6, at global route, but not yet on a routed
-layout. `make signoff` on `main` therefore does not give a release yet,
-and its `check-digests` fails against the digests of release 1.0.1 from
-the placement on, as it must.
+(runs/cts_6.rst, runs cts-6 to cts-8). Run route-10 took this flow
+through detailed routing in 2 h 28 min, about release 1.0.1's time, and
+through the ECO to the final layout and views (runs/route_10.rst). Its SRAM
+clock pins lie within 16.1 ps of their aim. The clock slew check still
+fails at SS, by 1.1 ps on two inputs of another net, which the trunk rule's
+60 um threshold left at the default spacing. `make signoff` on `main`
+therefore does not give a release yet, and its `check-digests` fails
+against the digests of release 1.0.1 from the placement on, as it must.
 
 | Target of release 1.1 | Release 1.0.1 | Best so far | Run |
 |---|---|---|---|
@@ -77,7 +80,7 @@ the placement on, as it must.
 | Placed standard cells, 88,000 or fewer | 106,506 | 101,254 | route-7 |
 | SRAM clock pins within 20 ps of their aim | up to 99.4 ps apart | within 14.5 ps at SS | route-7 |
 | `clk_core` mean insertion at SS, 350 ps or less | 490.6 ps over registers | 485.0 ps | route-7 |
-| `clk_core` register skew at SS, 60 ps or less | 92.3 ps | 101.7 ps | route-7 |
+| `clk_core` register skew at SS, 60 ps or less | 92.3 ps | 98.5 ps | route-10 |
 | Clock tree pin transition, 50 ps or less | 54.3 ps at SS | 50.3 ps at SS, 48.6 at TT, 50.4 at FF | route-7 |
 | Standard-cell power, 24 mW or less | 28.2 mW | 28.5 mW | route-7 |
 
