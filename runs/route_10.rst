@@ -57,6 +57,9 @@ Fanout and capacitance  2             1        1
 Total                   106,506       101,254  101,399
 ======================= ============= ======== ========
 
+The layout picture of the final database is ``route_10.png``. It shows the
+same floorplan and cell spread as route-7's.
+
 Clock trees
 -----------
 
