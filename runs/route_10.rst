@@ -102,12 +102,35 @@ same net carried the trunk rule and read 41.9 ps. The threshold of the
 trunk rule was set from the router's time and not from the nets' slew, and
 it is too high for long nets with few loads.
 
+Sign-off
+--------
+
+``make signoff`` ran on this build with the views of route-10 in place of
+the committed ones, so that ``rebuilt`` compares like with like. While this
+record was written, ``signoff run`` had passed lock, rebuilt, size,
+placement, structure, bench, design, coverage, grid, crossings, equiv,
+mutants, gatesim, macros, lvs, power, parasitics, slack, corners, ir, drc
+and rtl, and failed electrical, so its verdict is SIGNOFF FAIL::
+
+    FAIL  electrical   13 of 19 items passed, 697 s
+            fail slew/func/SS: 12 pins over; worst place60837/A 0.08486 ns (at most 0.08), place60836/A 0.08474 ns (at most 0.08)
+            fail slew/func/FF: 12 pins over; worst place60837/A 0.08877 ns (at most 0.08), place60836/A 0.08862 ns (at most 0.08)
+
+The shift mode reads the same. The twelve pins are loads of ``net60837``,
+a net of the scan enable tree that placement builds: one BUFx24 drives 26
+loads, buffers of that tree and scan enable pins, over about 20 um.
+Placement left it with these 26 loads in route-7 too, and there the global
+route stage's transition repair split it to 8, while in route-10 the same
+repair, with the same 20% margin, left it whole. Its routed transition is 6 to 11% over the limit, so the
+margin of that repair does not cover this net's routing. The check passed
+in route-7 and in release 1.0.1.
+
 What was not read
 -----------------
 
-The shift mode of the clock slew check, the sign-off run and the other
-own checks of ``make signoff`` were started on this layout and had not
-ended when this record was committed, so no sign-off verdict, power or
-port skew figure of route-10 is given here. The hand-off views of route-10
-are not committed, since the tree stage changes again before release 1.1
-is built from a clean checkout.
+The shift mode of the clock slew check, the remaining checks of ``signoff
+run`` and the other own checks of ``make signoff`` had not ended when this
+record was committed, so no port skew or power figure of route-10 is given
+here. The hand-off views of route-10 are not committed, since the tree and
+repair stages change again before release 1.1 is built from a clean
+checkout.

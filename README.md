@@ -68,7 +68,9 @@ through detailed routing in 2 h 28 min, about release 1.0.1's time, and
 through the ECO to the final layout and views (runs/route_10.rst). Its SRAM
 clock pins lie within 16.1 ps of their aim. The clock slew check still
 fails at SS, by 1.1 ps on two inputs of another net, which the trunk rule's
-60 um threshold left at the default spacing. `make signoff` on `main`
+60 um threshold left at the default spacing, and `signoff run` fails its
+data transition on twelve loads of one scan enable net that the global
+route stage's repair left whole, at up to 88.8 ps at FF against 80. `make signoff` on `main`
 therefore does not give a release yet, and its `check-digests` fails
 against the digests of release 1.0.1 from the placement on, as it must.
 
