@@ -106,15 +106,35 @@ Sign-off
 --------
 
 ``make signoff`` ran on this build with the views of route-10 in place of
-the committed ones, so that ``rebuilt`` compares like with like. While this
-record was written, ``signoff run`` had passed lock, rebuilt, size,
-placement, structure, bench, design, coverage, grid, crossings, equiv,
-mutants, gatesim, macros, lvs, power, parasitics, slack, corners, ir, drc
-and rtl, and failed electrical, so its verdict is SIGNOFF FAIL::
+the committed ones, so that ``rebuilt`` compares like with like.
+``signoff run`` passed 28 checks, clocks among them, and failed two::
 
     FAIL  electrical   13 of 19 items passed, 697 s
             fail slew/func/SS: 12 pins over; worst place60837/A 0.08486 ns (at most 0.08), place60836/A 0.08474 ns (at most 0.08)
             fail slew/func/FF: 12 pins over; worst place60837/A 0.08877 ns (at most 0.08), place60836/A 0.08862 ns (at most 0.08)
+    FAIL  record       15 of 16 items passed, 0 s
+            fail cell_area_um2: 13067, recorded as 13418 (within 268)
+    SIGNOFF FAIL daqing_prs (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, antenna, levels, faults
+
+The record check fails as it must until release 1.1 is recorded, since the
+cell area fell by more than 2% from release 1.0.1's. Its figures:
+
+=============================== ============= ======== ========
+Figure from ``signoff run``     Release 1.0.1 route-7  route-10
+=============================== ============= ======== ========
+Setup at SS                     +15.7 ps      +6.4     +6.1
+Hold at FF                      +2.5 ps       +5.5     +8.1
+Hold at SS                      +13.2 ps      +14.7    +24.9
+``clk_core`` port register skew 46.9 ps       56.8     43.5
+Cell area                       13,418 um2    13,055   13,067
+Utilization                     57.0%         56.0%    56.1%
+Power at the workload           124.4 mW      124.73   124.81
+Standard cells' share of it     28.2 mW       28.5     28.6
+Clock network's share           n/a           6.68     6.74
+=============================== ============= ======== ========
+
+The 30 ps port lead brought the port register skew under its limit of
+55.55 ps.
 
 The shift mode reads the same. The twelve pins are loads of ``net60837``,
 a net of the scan enable tree that placement builds: one BUFx24 drives 26
@@ -128,9 +148,7 @@ in route-7 and in release 1.0.1.
 What was not read
 -----------------
 
-The shift mode of the clock slew check, the remaining checks of ``signoff
-run`` and the other own checks of ``make signoff`` had not ended when this
-record was committed, so no port skew or power figure of route-10 is given
-here. The hand-off views of route-10 are not committed, since the tree and
+The shift mode of the clock slew check and the other own checks of ``make
+signoff`` had not ended when this record was committed. The hand-off views of route-10 are not committed, since the tree and
 repair stages change again before release 1.1 is built from a clean
 checkout.

@@ -76,8 +76,8 @@ against the digests of release 1.0.1 from the placement on, as it must.
 
 | Target of release 1.1 | Release 1.0.1 | Best so far | Run |
 |---|---|---|---|
-| Sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL on `clk_core` port register skew at SS, 56.8 ps against 55.55 | route-7 |
-| Setup at SS, hold at SS and FF | +15.7, +13.2 and +2.5 ps | +6.4, +14.7 and +5.5 ps | route-7 |
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL on data transition at one scan enable net, 88.8 ps at FF against 80; port register skew 43.5 ps | route-10 |
+| Setup at SS, hold at SS and FF | +15.7, +13.2 and +2.5 ps | +6.1, +24.9 and +8.1 ps | route-10 |
 | Hold buffers, 4,000 or fewer | 12,529 | 7,343 | route-7 |
 | Placed standard cells, 88,000 or fewer | 106,506 | 101,254 | route-7 |
 | SRAM clock pins within 20 ps of their aim | up to 99.4 ps apart | within 14.5 ps at SS | route-7 |
