@@ -41,3 +41,48 @@ proc stage_report {name} {
     close $handle
     puts [string trim [exec cat $report]]
 }
+
+# split a driver
+# A twin of the driver joins its input net and takes the loads beyond the middle of the net's longer side. Each
+# of the two buffers goes to the centre of its own loads.
+proc load_centre {entries} {
+    set x 0
+    set y 0
+    foreach entry $entries {
+        incr x [lindex $entry 1]
+        incr y [lindex $entry 2]
+    }
+    return [list [expr {$x / [llength $entries]}] [expr {$y / [llength $entries]}]]
+}
+
+proc split_driver {net name} {
+    set block [ord::get_db_block]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    set box [$net getTermBBox]
+    set loads [lsort -integer -index [expr {[$box dx] >= [$box dy] ? 1 : 2}] $loads]
+    set half [expr {[llength $loads] / 2}]
+    set kept [lrange $loads 0 [expr {$half - 1}]]
+    set moved [lrange $loads $half end]
+    set twin [odb::dbInst_create $block [$driver getMaster] $name]
+    set twin_net [odb::dbNet_create $block $name]
+    $twin_net setSigType [$net getSigType]
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach entry $moved {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    $twin setLocation {*}[load_centre $moved]
+    $twin setPlacementStatus PLACED
+    $driver setLocation {*}[load_centre $kept]
+}

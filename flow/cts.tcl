@@ -676,11 +676,15 @@ detailed_placement
 
 # clock sink slew
 # The tree is built for 50 ps of transition at SS on routed wires, and on estimated wires it aims at 45. A
-# clock net whose worst sink is over that gets a stronger driver, one size at a time.
+# clock net whose worst sink is over that gets a stronger driver, one size at a time. The builder's own long-wire
+# repair leaves BUFx3 to BUFx6f of any flavour on the root wires, which read up to 60.8 ps here in route-10, so
+# the table takes those sizes too and steps each flavour up to LVT.
 set clock_slew_target 45.0
-set stronger {
-    BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+set stronger {}
+foreach flavour {L R SL} {
+    foreach {size next} {2 4 3 4 4 8 4f 8 5 8 6f 8 8 12 10 12 12 16f 12f 16f 16f 24} {
+        dict set stronger BUFx${size}_ASAP7_75t_$flavour BUFx${next}_ASAP7_75t_L
+    }
 }
 
 proc clock_tree_nets {} {
@@ -740,51 +744,22 @@ for {set pass 0} {$pass < 3} {incr pass} {
 
 # split roots
 # A BUFx24 with twelve or more loads cannot be made stronger, and in route-7 one with sixteen BUFx12 loads over
-# 11 by 30 um left 50.3 ps at them at SS. It gets a twin on its input net, and each takes the loads on one side
-# of the middle of the net's longer side, with both buffers at the centre of their loads.
-proc load_centre {entries} {
-    set x 0
-    set y 0
-    foreach entry $entries {
-        incr x [lindex $entry 1]
-        incr y [lindex $entry 2]
-    }
-    return [list [expr {$x / [llength $entries]}] [expr {$y / [llength $entries]}]]
-}
+# 11 by 30 um left 50.3 ps at them at SS. It is split in two.
 set splits 0
 foreach net [clock_tree_nets] {
     set driver ""
-    set loads {}
+    set loads 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
         } elseif {[$iterm isInputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend loads [list $iterm $x $y]
+            incr loads
         }
     }
-    if {$driver eq "" || [[$driver getMaster] getName] ne "BUFx24_ASAP7_75t_L" || [llength $loads] < 12} {
-        continue
+    if {$driver ne "" && [[$driver getMaster] getName] eq "BUFx24_ASAP7_75t_L" && $loads >= 12} {
+        split_driver $net clock_split_$splits
+        incr splits
     }
-    set box [$net getTermBBox]
-    set loads [lsort -integer -index [expr {[$box dx] >= [$box dy] ? 1 : 2}] $loads]
-    set half [expr {[llength $loads] / 2}]
-    set kept [lrange $loads 0 [expr {$half - 1}]]
-    set moved [lrange $loads $half end]
-    set twin [odb::dbInst_create $block [$driver getMaster] clock_split_$splits]
-    set twin_net [odb::dbNet_create $block clock_split_$splits]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect [[$driver findITerm A] getNet]
-    [$twin findITerm Y] connect $twin_net
-    foreach entry $moved {
-        set iterm [lindex $entry 0]
-        $iterm disconnect
-        $iterm connect $twin_net
-    }
-    $twin setLocation {*}[load_centre $moved]
-    $twin setPlacementStatus PLACED
-    $driver setLocation {*}[load_centre $kept]
-    incr splits
 }
 global_connect
 puts "clock roots split: $splits"
@@ -814,10 +789,12 @@ puts "clock gates made ICGx3: $gates_sized"
 detailed_placement
 
 # trunk rule
-# Every clock net that drives only buffers and clock gates over more than 60 um is routed at the minimum width
+# Every clock net that drives only buffers and clock gates over more than 40 um is routed at the minimum width
 # with twice the minimum spacing on M4 to M7, a free track on each side. The layers allow no width between the
 # minimum and five times it. Leaf nets, which reach the flops and macro pins, and short nets keep the default
-# rule. On all 676 nets above the leaves, the rule doubled the detailed route's time in route-7.
+# rule. On all 676 nets above the leaves, the rule doubled the detailed route's time in route-7. In route-10,
+# with the rule above 60 um only, a BUFx24 45 um from its seven loads over 59 um left 51.1 ps at them at SS,
+# where route-7's rule had held the same net to 41.9 ps.
 create_ndr -name clock_trunk \
     -width {M1 0.018 M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032 M8 0.04 M9 0.04} \
     -spacing {M1 0.018 M2 0.018 M3 0.018 M4 0.048 M5 0.048 M6 0.064 M7 0.064 M8 0.04 M9 0.04}
@@ -832,7 +809,7 @@ foreach net [clock_tree_nets] {
     }
     set box [$net getTermBBox]
     set span [expr {([$box dx] + [$box dy]) / double($dbu)}]
-    if {!$leaf && [llength [$net getBTerms]] == 0 && $span > 60.0} {
+    if {!$leaf && [llength [$net getBTerms]] == 0 && $span > 40.0} {
         assign_ndr -ndr clock_trunk -net [$net getName]
         incr trunk_nets
     }

@@ -30,6 +30,39 @@ stage_report 5_global_route
 # slack of any endpoint at FF in that release.
 global_route -start_incremental
 repair_design -slew_margin 20
+
+# split top-size drivers
+# After routing, the ECO can only give a driver a faster flavour. In route-10 a BUFx24 drove 26 scan enable
+# buffers and flops along 18 um of one row, which this estimate read at 63.4 ps and sign-off at 84.9, 1.34
+# times as much and over the 80 ps limit. A BUFx24 with eight or more loads over 56 ps here, which that ratio
+# would take past the ECO's 76 ps, gets a twin for its far half.
+set splits 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set driver ""
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    if {$driver eq "" || ![string match BUFx24_* [[$driver getMaster] getName]] || [llength $pins] < 8} {
+        continue
+    }
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
+    }
+    if {$worst > 56.0} {
+        split_driver $net load_split_$splits
+        incr splits
+    }
+}
+puts "top-size drivers split: $splits"
 repair_timing -hold -hold_margin 17 -max_buffer_percent 20
 detailed_placement
 mirror_cells

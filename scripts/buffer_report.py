@@ -15,7 +15,7 @@ CAUSES = [
     ("hold", r"hold\d+$"),
     ("port", r"(input|output)\d+$"),
     ("scan enable", r"scan_enable_buffer_\d+$"),
-    ("slew", r"load_slew\d+$"),
+    ("slew", r"load_(slew\d+|split_\d+)$"),
     ("capacitance", r"max_cap\d+$"),
     ("fanout", r"fanout\d+$"),
     ("long wire", r"(wire|max_length)\d+$"),
