@@ -20,9 +20,9 @@ mutants:
 early: $(FLOW_BUILD)/3_place.odb
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/3_place.odb --out build/signoff/early
 
-# the bench's vectors are generated from the reference model
+# the reference model's vectors, beside the locked set that the bench reads
 cases:
-	python3 model/make_cases.py
+	python3 model/make_cases.py build/cases
 
 check-model:
 	python3 model/test_prs_model.py

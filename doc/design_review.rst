@@ -27,9 +27,9 @@ grouped under its name in the run's scenario in the reference model.
        at bytes 44 to 59 and its FCS at 60 to 63. Marking the last 16 bytes
        as ICV put it on 48 to 63.
      - high
-     - Frames carry the FCS, which is never marked. The protected payload
-       ends before the FCS for MACsec with a short length of zero, and at
-       the IP length for ESP, which excludes Ethernet padding.
+     - Frames carry the FCS, which the ranges leave unmarked. The protected
+       payload ends before the FCS for MACsec with a short length of zero,
+       and at the IP length for ESP, which excludes Ethernet padding.
      - ``review`` run, R1 frames: MACsec and ESP with and without padding
    * - R2
      - ESP over IPv4 at byte 34 with an 8-byte IV and AES-GCM had bytes 34

@@ -74,16 +74,19 @@ cycle. ``cry_sa_index`` and ``cry_cipher`` are zero unless ``cry_hit`` is set.
 =========== =====================================================
 ``kind``    Security header
 =========== =====================================================
-0           none (plain frame, or IKE on UDP port 4500)
+0           none (plain frame, or IKE in UDP)
 1           MACsec SecTAG
 2           ESP over IPv4 or IPv6
-3           ESP in UDP (destination port 4500, SPI not zero)
+3           ESP in UDP (a port that the parse table maps to ESP,
+            4500 at reset; SPI not zero)
 =========== =====================================================
 
 ``cry_err`` is ``mac_err`` delayed, except that it is also set on the ``eop``
 beat of a frame whose lookup hit but whose marks run past its FCS start, and
 on the ``eop`` beat of a frame with an idle cycle between its ``sop`` and
-``eop``. The engine discards a frame that leaves with ``cry_err`` set.
+``eop``. When that idle cycle lies beyond the first 8 beats, the masks of the
+two beats before it are free. The engine discards a frame that leaves with
+``cry_err`` set.
 
 Inner lane (``pt_`` to ``cls_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -143,8 +146,8 @@ Code Name      Cause
 0    none
 1    window    a header's walked bytes lie beyond the window (byte 95 on the
                outer lane, byte 63 on the inner lane)
-2    short     the frame ends before a walked header ends, or is too short for
-               its security header's offsets and ICV
+2    short     the frame ends before a walked header ends, or its marks fail
+               the short rule of their security header (Range marks)
 3    fragment  an IPv4 fragment (MF set or offset not zero) or an IPv6
                fragment header
 4    header    a malformed header (field values below)
@@ -181,14 +184,16 @@ VLAN tag         6 (with the EtherType after   EtherType at start + 4
                  it)
 SecTAG           8, or 16 when the SC bit is   none; the walk ends
                  set
-IPv4             IHL x 4, at least 20          protocol at start + 9
+IPv4             IHL x 4; the window check     protocol at start + 9
+                 counts at least 20
 IPv6             40                            next header at start + 6
 IPv6 extension   (byte 1 + 1) x 8              next header at start + 0
 IPv6 fragment    8                             none; fragment exception
 UDP              8                             destination port at start + 2
 ESP              4 (the SPI)                   none; the walk ends
-programmable tag tag length of its entry, and  EtherType at start + the entry's
-                 its next EtherType            next-protocol position
+programmable tag tag length of its entry; the  EtherType at start + the entry's
+                 window check also covers its  next-protocol position
+                 next EtherType
 payload          0                             none; the walk ends
 ================ ============================= ================================
 
@@ -354,7 +359,8 @@ the SecTAG, ``sl`` the short length (low six bits of its byte 3),
 - With the E bit clear, bytes 0 to 11 and ``tag`` to ``start - 1`` are
   authenticate-only and nothing is decrypted.
 - VLAN tags between byte 11 and the SecTAG are unmarked.
-- The frame is short (exception 2) when ``start + icv`` exceeds ``fcs``.
+- The frame is short (exception 2) when ``sl`` is not zero and ``start + icv``
+  exceeds ``fcs``.
 
 ESP
 ~~~
@@ -388,29 +394,34 @@ Inner parse
 
 The inner lane walks the first 64 bytes of the plaintext, starting as
 ``pt_kind`` states. It recognizes only standard values and does not use the
-parse table.
+parse table. Within a header the checks run in the order header, window,
+short, fragment, and a header exception reports no L3 header.
 
 - Ethernet: EtherType at byte 12; 0x8100 and 0x88A8 are VLAN tags (up to two);
   0x0800 leads to IPv4 and 0x86DD to IPv6, starting after the EtherType. Any
-  other EtherType ends the walk with no L3 header and no exception.
+  other EtherType, a third VLAN tag included, ends the walk with no L3 header
+  and no exception.
 - IPv4: version not 4 or IHL below 5 is the header exception. A fragment (MF
   set or offset not zero) gives the fragment exception. The L4 header, at the
   IP header's first byte plus IHL x 4, is walked only when the fragment offset
   is zero.
-- IPv6: the L4 header is at the IP header's first byte plus 40, and is walked
-  with the next header as its protocol. Next header 44 gives the fragment
-  exception and no L4 header. Extension headers are not walked.
+- IPv6: version not 6 is the header exception. The L4 header is at the IP
+  header's first byte plus 40, and is walked with the next header as its
+  protocol. Next header 44 gives the fragment exception and no L4 header.
+  Extension headers are not walked.
 - L4: protocol 6 is TCP and 17 is UDP, whose source and destination ports are
   its first four bytes. Any other protocol is reported as kind 3 with its
   offset and protocol, and ports of zero.
+- ``pt_kind`` 1: version 4 is IPv4 and 6 is IPv6. Any other version is the
+  header exception with nothing reported.
 - ``pt_kind`` 2 places the L4 header at byte 0 with protocol ``pt_proto``.
   ``pt_kind`` 3 is the header exception with nothing walked.
 
 An IPv4 header that runs past byte 63, or an L4 header whose first four bytes
 do, gives the window exception, and that header and those after it are
-reported as none. A header that runs past the frame's end gives the short
-exception in the same way. The fields found before the exception are
-reported.
+reported as none. A header that runs past the frame's end, or an L4 header
+whose first four bytes do, gives the short exception in the same way. The
+fields found before the exception are reported.
 
 Register interface
 ------------------
@@ -458,6 +469,10 @@ Address         Name               Type Reset      Fields
 
 IDENTIFICATION reads 0x5052000\ *S*, where *S* is ``PARSE_STEPS``. Unused
 field bits read zero and ignore writes. With lookup disabled every frame misses.
+A frame takes CONTROL and DEFAULT_INTERFACE as they stand when its key is
+formed, after its walk, so a frame in the lane during a write may see either
+value, and every frame whose ``sop`` enters after the write response sees the
+new one.
 
 SA commands
 ~~~~~~~~~~~
@@ -466,6 +481,9 @@ A write to SA_COMMAND starts a command on the set and way it names. A write
 command (bit 16 clear) stores SA_DATA0-3 as the entry. A read command (bit 16
 set) loads the entry into SA_DATA0-3. The write response is given after the
 command has completed, so a following access sees its result.
+
+The table is undefined after power-up and no reset clears it. Software writes
+all 1,024 entries, invalid where unused, before the port receives frames.
 
 A write command is refused, the table left unchanged and STATUS bit 0 set,
 when the entry is valid and its cipher code is not in the table, its cipher
@@ -509,7 +527,8 @@ A table write takes effect in one cycle. Each step, and the L2 front, uses the
 table as it stands in the cycle that it decodes, so a frame in the lane while
 an entry changes may be walked with the old entry at one step and the new one
 at a later step. Which of the two it sees is free. Software that needs a clean
-change disables the entry, waits 40 cycles, and rewrites it.
+change disables the entry, waits 40 cycles, and writes PARSE_MATCH and then
+PARSE_ACTION.
 
 Clocks and resets
 -----------------
@@ -542,11 +561,15 @@ Core reset alone. While the core domain is in reset, ``mac_`` and ``pt_``
 beats are dropped, and ``cry_valid`` and ``cls_valid`` are low, so a frame
 that was leaving is cut off without ``eop``. After release, a frame whose
 ``sop`` entered during reset or before it is dropped whole, including its
-later beats. The first ``sop`` on ``mac_`` or ``pt_`` in the first cycle after
-release is taken. The registers return to their reset values and the counters
-to zero. The AXI slave holds ``axi_awready``, ``axi_wready`` and
-``axi_arready`` low while the core domain is in reset, and an access that it
-has already forwarded is answered with SLVERR, having taken effect or not.
+later beats. Counting the first ``clk_core`` edge that samples ``rst_core_n``
+high as edge 0, ``mac_`` and ``pt_`` beats sampled at edge 1 or earlier are
+dropped and a ``sop`` sampled at edge 2 is taken. The registers return to
+their reset values and the counters to zero. An access taken at the first
+``clk_axi`` edge after the core domain enters reset is answered with SLVERR
+and changes nothing. From that edge until the domain leaves reset
+``axi_awready``, ``axi_wready`` and ``axi_arready`` are low. An access that
+the slave had already forwarded is answered with SLVERR, having taken effect
+or not.
 The minimum length covers the synchronizer, the AXI slave's sampling of the
 core reset, and one request and acknowledge round trip.
 

@@ -98,7 +98,10 @@ look-ahead and output stages, 15 of its 64 words at four steps. The
 marker must know where a frame ends two beats before its last beat leaves,
 because a 32-byte ICV and the 4-byte FCS can start two beats before the last
 one. The input stage writes each last beat's FCS position into the buffer
-word, and the marker reads it from a short look-ahead line beside the data. The inner lane takes a fixed 8 cycles.
+word, and the marker reads it from a short look-ahead line beside the data.
+The line counts cycles, not beats, so an idle cycle among a long frame's last
+two beats hides the end from the beats before it, whose masks the interface
+document leaves free. The inner lane takes a fixed 8 cycles.
 
 Window and frame length
 ~~~~~~~~~~~~~~~~~~~~~~~
