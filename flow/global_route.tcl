@@ -25,11 +25,13 @@ stage_report 5_global_route
 # Setup repair under incremental global routing stopped in its first pass with an edge usage wrapped to 65535
 # (GRT-0229). The setup paths that the tree stage leaves short come from placement, so only slew and hold are
 # repaired here.
-# Transition aims 20% under its limit, which catches 95% of the pins that the extraction of release 1.0.1 put
-# over 64 ps. Hold aims 17 ps over, the largest amount by which this estimate overstated the extracted hold
-# slack of any endpoint at FF in that release.
+# Transition aims 30% under its limit. This estimate read two nets a third lower than sign-off did: a BUFx24
+# with 26 scan enable loads in route-10 (63.4 ps here, 84.9 ps at sign-off) and a 67 um wire from a BUFx4f in
+# a clean build of commit 9c69cb3 (60.2 ps, 81.5 ps), both under the 20% margin used then. At 56 ps that ratio
+# stays under the ECO's 76 ps. Hold aims 17 ps over, the largest amount by which this estimate overstated the
+# extracted hold slack of any endpoint at FF in release 1.0.1.
 global_route -start_incremental
-repair_design -slew_margin 20
+repair_design -slew_margin 30
 
 # split top-size drivers
 # After routing, the ECO can only give a driver a faster flavour. In route-10 a BUFx24 drove 26 scan enable
