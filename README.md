@@ -60,30 +60,34 @@ h 12 min, twice as long as release 1.0.1's, because of the trunk rule on
 nine hours.
 
 The tree stage on `main` now feeds the input port registers 30 ps ahead,
-puts the trunk rule only on the 23 clock nets above the leaves that span
-more than 60 um, sizes the clock gates that drive strong roots to ICGx3,
-and splits each BUFx24 root with twelve or more loads between two drivers
-(runs/cts_6.rst, runs cts-6 to cts-8). Run route-10 took this flow
-through detailed routing in 2 h 28 min, about release 1.0.1's time, and
-through the ECO to the final layout and views (runs/route_10.rst). Its SRAM
-clock pins lie within 16.1 ps of their aim. The clock slew check still
-fails at SS, by 1.1 ps on two inputs of another net, which the trunk rule's
-60 um threshold left at the default spacing, and `signoff run` fails its
-data transition on twelve loads of one scan enable net that the global
-route stage's repair left whole, at up to 88.8 ps at FF against 80. `make signoff` on `main`
-therefore does not give a release yet, and its `check-digests` fails
-against the digests of release 1.0.1 from the placement on, as it must.
+puts the trunk rule on the clock nets above the leaves that span more than
+40 um, sizes the clock gates that drive strong roots to ICGx3, and splits
+each BUFx24 root with twelve or more loads between two drivers (runs/cts_6.rst,
+runs cts-6 to cts-8, runs/route_10.rst). The global route stage aims its
+transition repair 30% under the limit, since its estimate read two nets a
+third lower than sign-off did.
+
+Rebuild-4 is a clean build of this flow, commit 0584aa0, through the final
+layout and the hand-off views (runs/rebuild_4.rst). Its detailed route took
+1 h 24 min with no violation, and the project's clock slew check passes at
+every corner in both modes, at 47.6 ps or less. `signoff run` does not sign
+it off. Its data transition at SS is over 80 ps on three pins of one scan
+net, at up to 81.0 ps, where a minimum-size transit flop drives its chain's
+next flop and a buffer 11 um away. That miss stands in `signoff/pending`.
+`runs/signoff.csv` and `runs/digests.txt` now hold rebuild-4's figures and
+digests, so `make signoff` and `make check-digests` on `main` hold a build
+to rebuild-4. Those of release 1.0.1 stay in commit 44336b8.
 
 | Target of release 1.1 | Release 1.0.1 | Best so far | Run |
 |---|---|---|---|
-| Sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL on data transition at one scan enable net, 88.8 ps at FF against 80; port register skew 43.5 ps | route-10 |
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL on data transition at three pins of one scan net, 81.0 ps at SS against 80 | rebuild-4 |
 | Setup at SS, hold at SS and FF | +15.7, +13.2 and +2.5 ps | +6.1, +24.9 and +8.1 ps | route-10 |
 | Hold buffers, 4,000 or fewer | 12,529 | 7,343 | route-7 |
 | Placed standard cells, 88,000 or fewer | 106,506 | 101,254 | route-7 |
 | SRAM clock pins within 20 ps of their aim | up to 99.4 ps apart | within 14.5 ps at SS | route-7 |
 | `clk_core` mean insertion at SS, 350 ps or less | 490.6 ps over registers | 485.0 ps | route-7 |
 | `clk_core` register skew at SS, 60 ps or less | 92.3 ps | 98.5 ps | route-10 |
-| Clock tree pin transition, 50 ps or less | 54.3 ps at SS | 50.3 ps at SS, 48.6 at TT, 50.4 at FF | route-7 |
+| Clock tree pin transition, 50 ps or less | 54.3 ps at SS | 47.6 ps at SS, 43.3 at TT, 43.8 at FF | rebuild-4 |
 | Standard-cell power, 24 mW or less | 28.2 mW | 28.5 mW | route-7 |
 
 Every figure in the table is read on the extracted final layout, by
@@ -140,12 +144,14 @@ which is where most of the difference lies (doc/plan.rst, Cell budget).
 
 ## What is open
 
-- The project's clock slew check reads 54.3 ps at SS on four tree pins,
-  and 50.9 ps at TT and 50.5 ps at FF on one. Two of the pins are flops of
-  parse step 2 at the far end of a leaf net, and two are the far leaf
-  buffers of `clkbuf_2_0_0_u_sa_table.data_clock`, which release 1.0 read
-  at 50.5 ps. Three attempts have not closed it (`signoff/pending`).
-  Shorter leaf wires need a new tree and route.
+- Rebuild-4's data transition at SS is 81.0 ps at `place56919/A` and
+  80.8 ps at `u_transit.stage2[374]_reg/SI`, three pins over 80 ps on the
+  output net of the SDFHx1 flop `u_transit.stage2[373]_reg`
+  (`signoff/pending`). The ECO cannot give a flop a faster flavour, so the
+  net needs a stronger driver or a buffer before detailed routing.
+- Release 1.0.1 reads 54.3 ps at SS on four tree pins in the project's
+  clock slew check, and 50.9 ps at TT and 50.5 ps at FF on one. Rebuild-4
+  passes that check at every corner, at 47.6 ps or less.
 - Hold at FF has 2.5 ps to spare on the write data pins of the inner delay
   buffer's banks, against 6.9 ps in release 1.0.
 - The ECO stage changes only threshold flavours. Its form that buffered and
@@ -192,7 +198,7 @@ OpenROAD-flow-scripts where it lies (`$FLOW_HOME/platforms/asap7`).
 | `make handoff` | the hand-off views of the final layout in `build/handoff` (doc/integration.rst) |
 | `make update-views` | the committed views in `views/`, copied from a finished hand-off |
 | `make digests` | every stage's digests in stage order, in `build/digests.txt` |
-| `make check-digests` | the build's digests against the release build's, `runs/digests.txt` |
+| `make check-digests` | the build's digests against rebuild-4's, `runs/digests.txt` |
 | `make cases` | the reference model's vectors, in `build/cases` |
 | `make mutant-proofs` | the proofs of the surviving mutants at the ports, with their controls (runs/mutants.rst) |
 | `make signoff` | everything to GDS and the hand-off views, `signoff run` and the project's own checks |
