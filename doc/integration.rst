@@ -259,8 +259,8 @@ sign-off's rebuilt check holds each committed view to the one just built.
 Each view states in its first lines that it is generated and by which script.
 The timing models in ``views/`` are those of rebuild-4, the last clean build
 of ``main``, which is not signed off. Their ports' arcs differ from release
-1.0.1's by up to a few percent. The views of release 1.0.1, whose figures
-the table of layout figures gives, are those of commit 44336b8.
+1.0.1's. The views of release 1.0.1, whose figures the table of layout
+figures gives, are those of commit 44336b8.
 The pin order script also checks that ``tr_out[i]`` lies under ``tr_in[i]``
 for every bit, and ``make check-handoff-scripts`` shows that check and the SDC
 comparison failing on a bad input.
