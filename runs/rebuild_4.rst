@@ -93,3 +93,101 @@ Total                   106,506       101,399  103,474
 ======================= ============= ======== =========
 
 The global route repair's buffers count as long wire and slew.
+
+Clock trees
+-----------
+
+``scripts/clock_tree_report.tcl`` on the extracted final layout at SS,
+without derates, as the hand-off build reports it:
+
+=================================== ============= ======== =========
+Figure at SS                        Release 1.0.1 route-10 rebuild-4
+=================================== ============= ======== =========
+``clk_core`` mean over registers    490.6 ps      490.5    492.5
+``clk_core`` skew over registers    92.3 ps       98.5     100.5
+SRAM clock pins                     up to 99.4    352.0 to 351.3 to
+                                    ps apart      376.6    374.9
+SRAM pins from their aim            n/a           -8.5 to  -11.2 to
+                                                  +16.1    +12.4
+``clk_axi`` mean                    592.5 ps      592.5    592.8
+``clk_transit`` mean                n/a           303.6    301.1
+=================================== ============= ======== =========
+
+The project's clock slew check read every pin of the trees in each mode at
+each corner::
+
+    clock slew func slow: 14818 pins, worst 47.6 ps at clkbuf_2_1_0_gen_step\[0\].u_step.u_window_gate.gated_clk/A, 0 over 50 ps, 0 without a slew
+    clock slew func typical: 14818 pins, worst 43.3 ps at clkbuf_leaf_9_u_sa_table.data_clock/A, 0 over 50 ps, 0 without a slew
+    clock slew func fast: 14818 pins, worst 43.8 ps at clkbuf_leaf_9_u_sa_table.data_clock/A, 0 over 50 ps, 0 without a slew
+
+The shift mode read the same figures. The 40 um threshold of the trunk
+rule took the SA table's long leaf net under 50 ps, where route-10 read
+51.1 ps.
+
+Own checks
+----------
+
+``check-final-cells`` found no withheld cell among 319,959 instances, with
+an SLVT share of 7.7%. ``check-utilization`` read 56.9% against 60%,
+``check-scan`` shifted all 12 chains, ``check-fourstate`` passed, and the
+placement's cell, floorplan and constraint checks passed in both modes.
+Each check's bad input failed it, in ``check-scripts``,
+``check-backend-scripts`` and ``check-handoff-scripts``.
+``check-digests`` passed 29 of 29 against ``runs/digests.txt``, which holds
+this build's digests.
+
+Sign-off
+--------
+
+``signoff run --record`` ran on this build as soon as the final layout was
+written, before the hand-off views were built, so its rebuilt check found no
+built view and failed. ``make handoff`` and ``make update-views`` then
+replaced the committed timing models, which were release 1.0.1's and
+differed in their port arcs, and ``signoff run --only rebuilt`` passed 6 of
+6. The recording run's other checks::
+
+    FAIL  electrical   17 of 19 items passed, 329 s
+            fail slew/func/SS: 3 pins over; worst place56919/A 0.08097 ns (at most 0.08), u_transit.stage2[374]_reg/SI 0.08076 ns (at most 0.08)
+            fail slew/shift/SS: 3 pins over; worst place56919/A 0.08097 ns (at most 0.08), u_transit.stage2[374]_reg/SI 0.08076 ns (at most 0.08)
+    PASS  clocks       22 of 22 items passed, 1178 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL daqing_prs (not signed off): 27 passed; failed: electrical, rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+=============================== ============= ======== =========
+Figure from ``signoff run``     Release 1.0.1 route-10 rebuild-4
+=============================== ============= ======== =========
+Setup at SS                     +15.7 ps      +6.1     +17.6
+Hold at FF                      +2.5 ps       +8.1     +9.8
+Hold at SS                      +13.2 ps      +24.9    +16.3
+``clk_core`` port register skew 46.9 ps       43.5     46.0
+Cell area                       13,418 um2    13,067   13,367
+Utilization                     57.0%         56.1%    56.9%
+Power at the workload           124.4 mW      124.81   125.63
+Standard cells' share of it     28.2 mW       28.6     29.4
+Clock network's share           n/a           6.74     6.76
+=============================== ============= ======== =========
+
+The three pins over 80 ps all lie on ``_002816_``, the QN net of
+``u_transit.stage2[373]_reg``. That SDFHx1 drives the SI pin of the next
+flop of its chain and the buffer ``place56919``, 11 um away. The ECO's own
+report after its swaps read the same pins at 81.3 to 81.6 ps, but it has no
+faster flavour to give a flop, since SLVT flops are withheld. The global
+route stage's estimate had read the net under 56 ps, so its ratio to
+sign-off is larger than the third that the new margin allows for. The miss
+stands in ``signoff/pending`` with its figures.
+
+The recorded figures in ``runs/signoff.csv`` are this run's. The cell
+area rose by 300 um2 over route-10's with the added repair buffers, and
+stays 0.4% under release 1.0.1's.
+
+What was not done
+-----------------
+
+- The three pins over 80 ps are not closed. A second build with a stronger
+  driver or a buffer on that net before detailed routing was not run.
+- The global route stage ran with the 30% margin of commit 0584aa0, but its
+  comment was reworded after the stage had begun. The stage's key was
+  renewed by hand for that change, which alters no command, so ``make``
+  does not run the stage again.
+- Rebuild-4 was built once. Its repeatability was not checked by a second
+  clean build, and its digests in ``runs/digests.txt`` stand on this one.

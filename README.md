@@ -81,7 +81,7 @@ to rebuild-4. Those of release 1.0.1 stay in commit 44336b8.
 | Target of release 1.1 | Release 1.0.1 | Best so far | Run |
 |---|---|---|---|
 | Sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL on data transition at three pins of one scan net, 81.0 ps at SS against 80 | rebuild-4 |
-| Setup at SS, hold at SS and FF | +15.7, +13.2 and +2.5 ps | +6.1, +24.9 and +8.1 ps | route-10 |
+| Setup at SS, hold at SS and FF | +15.7, +13.2 and +2.5 ps | +17.6, +16.3 and +9.8 ps | rebuild-4 |
 | Hold buffers, 4,000 or fewer | 12,529 | 7,343 | route-7 |
 | Placed standard cells, 88,000 or fewer | 106,506 | 101,254 | route-7 |
 | SRAM clock pins within 20 ps of their aim | up to 99.4 ps apart | within 14.5 ps at SS | route-7 |
