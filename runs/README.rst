@@ -52,6 +52,9 @@ cts-8          clock tree          0         0          0       n/a      n/a   n
 route-9        global route        -23.3     -46.7      0       0        n/a   n/a        ``cts_6.rst``
 route-10       global route        -30.1     -76.5      0       0        n/a   n/a        ``cts_6.rst``
 route-10       ECO, GDS            0         0          0       0        n/a   n/a        ``route_10.rst``
+grt20          global route        -13.4     -58.5      0       0        n/a   n/a        ``rebuild_4.rst``
+rebuild-4      global route        -41.8     -548.8     0       0        n/a   n/a        ``rebuild_4.rst``
+rebuild-4      ECO, GDS, sign-off  +17.6     0          +9.8    0        0     13,367     ``rebuild_4.rst``
 ============== =================== ========= ========== ======= ======== ===== ========== =================
 
 WNS and TNS are on ``clk_core``, the only clock that misses in any run. The
@@ -85,3 +88,9 @@ cts-8 and route-8 to route-10 are the tree stages that followed and their
 global routes. The second route-10 row gives the ECO stage's own figures on
 the extraction of the routed layout, since ``signoff run`` had not read it
 when it was recorded.
+rebuild-4 is a clean build of the flow whose global route stage aims its
+transition repair 30% under the limit, and grt20 is the earlier form of
+that stage, with a 20% margin, run on rebuild-4's tree database for
+comparison. rebuild-4's sign-off row is read by ``signoff run``, which
+fails it on data transition at three pins, and ``runs/signoff.csv`` holds
+its figures.

@@ -172,8 +172,7 @@ The three pins over 80 ps all lie on ``_002816_``, the QN net of
 flop of its chain and the buffer ``place56919``, 11 um away. The ECO's own
 report after its swaps read the same pins at 81.3 to 81.6 ps, but it has no
 faster flavour to give a flop, since SLVT flops are withheld. The global
-route stage's estimate had read the net under 56 ps, so its ratio to
-sign-off is larger than the third that the new margin allows for. The miss
+route stage's 30% margin did not reach the net. The miss
 stands in ``signoff/pending`` with its figures.
 
 The recorded figures in ``runs/signoff.csv`` are this run's. The cell
