@@ -29,9 +29,10 @@ commit 0fb6c41, whose stage inputs are the same, and took 5 h 25 min.
 die-area goal, on the second rebuild through `make signoff
 SIGNOFF_ARGS=--record` and again with `--release` on commit 44336b8, which
 is release 1.0.1 (runs/release_1.0.1.rst). The
-project's own clock slew check still fails on four tree pins at SS and
-stays in `signoff/pending`. The hand-off views are built by `make handoff`,
-committed in `views/` and listed in doc/integration.rst.
+project's own clock slew check fails on four tree pins of release 1.0.1 at
+SS, which that commit lists in `signoff/pending`. The hand-off views are
+built by `make handoff` and listed in doc/integration.rst. Those of
+release 1.0.1 are committed in that commit's `views/`.
 
 To rebuild release 1.0.1, check out commit 44336b8 into a new folder, make
 `build/` a link to an empty folder, and run `make signoff
