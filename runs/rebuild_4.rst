@@ -190,3 +190,7 @@ What was not done
   does not run the stage again.
 - Rebuild-4 was built once. Its repeatability was not checked by a second
   clean build, and its digests in ``runs/digests.txt`` stand on this one.
+
+The layout picture of the final database, from ``make picture-final``, is
+``rebuild_4.png``. It shows the floorplan and cell spread of route-10, with
+the added repair buffers in orange along the long channels.
