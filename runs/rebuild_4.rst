@@ -192,5 +192,5 @@ What was not done
   clean build, and its digests in ``runs/digests.txt`` stand on this one.
 
 The layout picture of the final database, from ``make picture-final``, is
-``rebuild_4.png``. It shows the floorplan and cell spread of route-10, with
-the added repair buffers in orange along the long channels.
+``rebuild_4.png``. It shows the floorplan of route-10, with buffers in
+orange, flops in dark blue and logic in light blue.
