@@ -167,6 +167,14 @@ Standard cells' share of it     28.2 mW       28.6     29.4
 Clock network's share           n/a           6.74     6.76
 =============================== ============= ======== =========
 
+A full ``signoff run`` on the same build, with the committed views and
+record in place and the miss in ``signoff/pending``, then gave::
+
+    PASS  rebuilt      6 of 6 items passed, 3 s
+    OPEN  electrical   17 of 19 items passed, 428 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN daqing_prs (not signed off): 29 passed; open: electrical; not applicable: frozen, antenna, levels, faults
+
 The three pins over 80 ps all lie on ``_002816_``, the QN net of
 ``u_transit.stage2[373]_reg``. That SDFHx1 drives the SI pin of the next
 flop of its chain and the buffer ``place56919``, 11 um away. The ECO's own

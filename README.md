@@ -71,8 +71,8 @@ third lower than sign-off did.
 Rebuild-4 is a clean build of this flow, commit 0584aa0, through the final
 layout and the hand-off views (runs/rebuild_4.rst). Its detailed route took
 1 h 24 min with no violation, and the project's clock slew check passes at
-every corner in both modes, at 47.6 ps or less. `signoff run` does not sign
-it off. Its data transition at SS is over 80 ps on three pins of one scan
+every corner in both modes, at 47.6 ps or less. `signoff run` gives SIGNOFF OPEN,
+with 29 checks passed, and does not sign it off. Its data transition at SS is over 80 ps on three pins of one scan
 net, at up to 81.0 ps, where a minimum-size transit flop drives its chain's
 next flop and a buffer 11 um away. That miss stands in `signoff/pending`.
 `runs/signoff.csv` and `runs/digests.txt` now hold rebuild-4's figures and
